@@ -1,0 +1,439 @@
+Bushbaby-CSI specification
+==========================
+
+Bushbaby-CSI turns the channel estimates of one CSI-RS occasion into one Type II
+port-selection CSI report. Estimates arrive on a 128-bit valid/ready stream, one
+beat per port and frequency unit. The block picks the strongest window of ports,
+combines each selected port into up to four layers with programmable receive
+combiners, projects the result onto DFT delay vectors, keeps the strongest delays
+and coefficients, and sends the quantized report to the UCI encoder on a 64-bit
+valid/ready stream. A request/acknowledge register port on its own clock carries
+the configuration.
+
+The block is one flat hard macro in ASAP7. Everything except the clk_cfg side of
+the register bridge runs on clk_core at 1.0 GHz. The ports, registers and report
+format are in :doc:`interface`. This document defines the function bit-exactly,
+so the reference model and the RTL must agree on every report word.
+
+Notation
+--------
+
+============ ========================================= ==========================
+symbol       meaning                                   range
+============ ========================================= ==========================
+P            CSI-RS ports in the report                4 to 32, even
+N3           frequency units                           1 to 38
+L            selected ports per polarization           1 to 4, L <= P/2
+d            port-window stride                        1 to 4, d <= L
+R            rank (layers)                             1 to 4
+M            delays kept per layer                     1 to 16 for R <= 2,
+                                                       1 to 4 for R >= 3
+W            delay-window length                       M to min(2M, N3)
+K0           coefficients kept per layer               1 to 2LM
+w[l][a]      receive combiner of layer l, antenna a    16-bit I and Q
+============ ========================================= ==========================
+
+All arithmetic is on two's complement integers. ``x >>> s`` is an arithmetic
+shift right (rounds toward minus infinity). ``sat10(x)`` clamps to -512..511.
+
+Normal operation
+----------------
+
+Software writes the configuration fields and the 16 combiner weights into shadow
+registers and then writes the commit register. The commit checks all ranges
+together. If every field is legal, the whole set, weights included, is copied to
+the active configuration and the block becomes configured. Otherwise the old
+active set is kept and the sticky ``commit_error`` bit is set.
+
+A report starts with the first estimate beat after the previous report ended (or
+after a core reset). The report takes the active configuration at that beat, so
+no later write or commit changes a report in flight. Beats arrive unit-major:
+unit 0 of ports 0 to P-1, then unit 1, and so on, P x N3 beats in all, and the
+last one carries ``est_last``.
+
+For each accepted report the block runs these steps.
+
+1. Capture. Beat b (b = u P + p) is written to word b of the free channel-buffer
+   half, and its power is added to the sum of port p.
+2. Port selection. The window offset with the most power is chosen.
+3. Combine. The 2L selected ports are combined into R layers per unit, and each
+   layer-unit word is normalized and written to the coefficient buffer.
+4. Energy and delay selection. For each layer the coefficients are projected
+   onto all N3 delays, the energy per delay is summed over ports, and the best
+   window start and the M strongest delays in it are chosen.
+5. Reprojection. The coefficients are projected again onto the chosen delays,
+   and the results are written to the projection buffer.
+6. Quantization and sending. Each layer's projections are reduced to a
+   strongest-coefficient index, a reference amplitude, a bitmap and 3-bit
+   amplitudes with 16-PSK phases, and the report is packed into 64-bit words.
+
+Up to three reports are live at once: one being sent, one in the array, and one
+being captured.
+
+Function
+--------
+
+Estimates
+~~~~~~~~~
+
+Beat (u, p) gives ``h[p][a][u]`` for antennas a = 0 to 3. The real part is
+``est_data[32a+15:32a]`` and the imaginary part ``est_data[32a+31:32a+16]``, both
+signed 16-bit.
+
+Port power
+~~~~~~~~~~
+
+``S[p] = sum over u < N3 and a < 4 of (I^2 + Q^2)``, an exact unsigned sum of
+at most 39 bits.
+
+Port selection
+~~~~~~~~~~~~~~
+
+Ports 0 to P/2-1 are the first polarization and P/2 to P-1 the second. With
+``H = P/2`` there are ``ceil(H/d)`` window offsets m, each scored as
+
+``score(m) = sum over i < L of ( S[(m d + i) mod H] + S[H + (m d + i) mod H] )``
+
+The offset with the highest score is chosen, the lowest m on a tie. The selected
+ports are numbered k = 0 to 2L-1:
+
+* ``sel[k] = (m d + k) mod H`` for k < L,
+* ``sel[k] = H + (m d + k - L) mod H`` for L <= k < 2L.
+
+Example: P = 8, L = 2, d = 1 gives H = 4 and offsets 0 to 3. Offset 3 selects
+ports 3, 0, 7 and 4, because the window wraps within each polarization.
+
+Combine
+~~~~~~~
+
+For layer l < R, selected port k < 2L and unit u < N3::
+
+    c[l][k][u] = sum over a < 4 of conj(w[l][a]) * h[sel[k]][a][u]
+
+computed exactly: the real part is ``sum(wI hI + wQ hQ)`` and the imaginary part
+``sum(wI hQ - wQ hI)``, each a signed 35-bit value (its magnitude never exceeds
+2^33).
+
+Coefficient normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layer-unit word holds the 2L coefficients of one (l, u) with its own block
+exponent, so a weak layer or a weak unit keeps its full 10-bit precision. For a
+signed value x, let ``nb(x)`` be the bits of its shortest two's complement form
+(nb(0) = nb(-1) = 1, nb(511) = nb(-512) = 10, nb(512) = 11). Over the 4L real and
+imaginary parts x of the word::
+
+    e[l][u] = max(0, max(nb(x)) - 10)                       (0 to 25)
+    mant(x) = x                                   if e = 0
+            = sat10((x + 2^(e-1)) >>> e)          otherwise
+
+The layer exponent is ``emax[l] = max over u of e[l][u]``.
+
+DFT weights
+~~~~~~~~~~~
+
+The weight for unit u and delay t is ``D(u, t) = exp(-j 2 pi u t / N3)`` in
+16-bit fixed point, formed from a phase index and a quarter-wave table::
+
+    phi  = (u t) mod N3
+    Q    = floor((2^25 + N3) / (2 N3))               round(2^24 / N3)
+    A    = ((phi Q + 2^13) >> 14) mod 1024            angle in 1/1024 turns
+    T[i] = round(32767 sin(pi i / 512)),  i = 0..256  (T[256] = 32767)
+
+With ``q = A >> 8`` and ``r = A mod 256``, the cosine C and sine S of
+``2 pi A / 1024`` are
+
+=== ============ ============
+q   C            S
+=== ============ ============
+0   T[256 - r]   T[r]
+1   -T[r]        T[256 - r]
+2   -T[256 - r]  -T[r]
+3   T[r]         -T[256 - r]
+=== ============ ============
+
+and ``D = C - j S``, so ``DI = C`` and ``DQ = -S``.
+
+Projection
+~~~~~~~~~~
+
+For layer l, selected port k and delay t::
+
+    pr(u) = mI DI - mQ DQ            (m = mant(c[l][k][u]), D = D(u, t))
+    pi(u) = mI DQ + mQ DI
+    shift = emax[l] - e[l][u]
+    y[l][k][t] = sum over u of (pr(u) >>> shift) + j (pi(u) >>> shift)
+    y16 = y >>> 16                   (each part; fits 16 bits, |y16| <= 19456)
+
+The energy pass and the reprojection both use this definition, so the
+reprojected values are exactly the ones whose energy chose the delays.
+
+Delay selection
+~~~~~~~~~~~~~~~
+
+The energy of delay t in layer l is
+``E[l][t] = sum over k < 2L of (y16r^2 + y16i^2)`` (33 bits unsigned). The delay
+window is cyclic, because the DFT is periodic in N3. For each start
+s = 0 to N3-1::
+
+    WE(s) = sum over i < W of E[l][(s + i) mod N3]
+
+The window start ``s[l]`` is the s with the largest WE(s), the lowest s on a tie.
+Within that window the M delays with the largest E are chosen. On equal energy
+the lower delay index t wins. The chosen delays are reported and reprojected as
+window offsets ``o[l][j] = (t - s[l]) mod N3`` in ascending order, j = 0 to M-1,
+so delay ``t[l][j] = (s[l] + o[l][j]) mod N3``. A receiver decodes the delays the
+same way.
+
+Example: N3 = 38, W = 8 and equal energy at delays 36, 37, 0 and 1 only. The
+windows from 32 to 36 all hold the four delays, so s = 32, and with M = 4 the
+offsets are 4, 5, 6 and 7.
+
+Quantization
+~~~~~~~~~~~~
+
+Each layer has 2LM coefficients, numbered ``n = 2L j + k`` (delay-major), with
+``(yI, yQ) = y16[l][k][t[l][j]]``. For each coefficient::
+
+    p(n)   = yI^2 + yQ^2
+    key(n) = 0                         if p = 0
+           = 4 e + f + 1               otherwise, e = floor(log2 p),
+                                       f = the two bits below the leading one
+    pol(n) = 0 if k < L, else 1
+
+The key is a power in quarter octaves (0.75 dB steps), from 0 to 120.
+
+* Strongest coefficient n*: the largest key, the lowest n on a tie.
+* Polarization maxima kmax[0] and kmax[1]: the largest key in each.
+* Threshold T: the largest t in 1 to 127 with at least K0 coefficients of
+  key >= t, or 0 if there is none.
+* Kept coefficients: key(n) > 0 and either key(n) > T, or key(n) = T and fewer
+  than ``K0 - count(key > T)`` coefficients with key = T come before n.
+  KNZ is the number kept. n* is always kept unless every key is 0.
+* Amplitude of a kept n other than n*:
+  ``amp(n) = min(7, (kmax[pol(n)] - key(n) + 2) >> 2)``, in 3 dB steps below the
+  strongest of its polarization.
+* Reference amplitude of the polarization that does not hold n*, with
+  ``k' = kmax[1 - pol(n*)]``: ``ref = 15`` if k' = 0, else
+  ``min(15, (key(n*) - k' + 1) >> 1)``, in 1.5 dB steps.
+* Phase: q(n) is the 16-PSK sector of (yI, yQ), and the reported phase is
+  ``(q(n) - q(n*)) mod 16``.
+
+The sector comes from comparisons only. With ``ax = |yI|`` and ``ay = |yQ|``:
+
+* if ay <= ax: s = 0 if ``65536 ay < 13036 ax``, else 1 if
+  ``65536 ay < 43790 ax``, else 2;
+* otherwise: s = 4 if ``65536 ax < 13036 ay``, else 3 if
+  ``65536 ax < 43790 ay``, else 2;
+* q = s for yI >= 0, yQ >= 0; 8 - s for yI < 0, yQ >= 0; 8 + s for yI < 0,
+  yQ < 0; (16 - s) mod 16 for yI >= 0, yQ < 0.
+
+13036 and 43790 are tan(pi/16) and tan(3 pi/16) times 65536, rounded.
+
+Report
+~~~~~~
+
+The report format is in :doc:`interface`. Its fields are the values above, in
+the order header, then for each layer l = 0 to R-1: s[l], the M offsets, n*,
+KNZ, ref, the bitmap and, for each kept n other than n* in ascending order, amp
+and phase.
+
+Configuration and contexts
+--------------------------
+
+The commit copies the shadow set to the active set only when every range in the
+notation table holds. A report's context takes the active set, weights included,
+at the edge that accepts its first beat. A commit executed at that same edge
+takes effect one cycle later, so that report gets the old set.
+
+The block has three report contexts.
+
+========== ================================================ =====================
+context    holds                                            freed when
+========== ================================================ =====================
+capture    configuration, weights, channel-buffer half      handed to the array
+array      configuration, weights, half, selected ports,    reprojection ends
+           offset m, window starts, chosen delays,
+           coefficient set, block exponents
+send       configuration, offset m, window starts, chosen   last word is accepted
+           delays
+========== ================================================ =====================
+
+Every result that a report sends lives in its own context until its last word
+has left, so a stalled encoder never lets the next report change the report
+being sent. The next report's reprojection waits for the projection buffer,
+which is freed with the send context.
+
+Configured flag
+~~~~~~~~~~~~~~~
+
+A core reset clears the configured flag, and a successful commit sets it. A
+report whose first beat arrives while the flag is clear is accepted beat by beat
+and discarded at its ``est_last``, and the sticky ``unconfigured`` status bit is
+set. This keeps reset values from ever producing a report. Shadow and active
+registers reset to P = 32, N3 = 38, L = 4, d = 1, R = 4, M = 4, W = 8, K0 = 32 and
+all weights zero.
+
+Errors
+------
+
+=============================== ============================================
+event                           response
+=============================== ============================================
+illegal commit                  active set kept, ``commit_error`` set
+report with count != P x N3     report dropped at est_last, ``frame_error`` set
+beats past P x N3               accepted, not written (no half is overrun)
+report while unconfigured       report discarded at est_last, ``unconfigured``
+                                set
+=============================== ============================================
+
+A dropped report frees its half at once and costs no array time. Framing always
+recovers at the next ``est_last``, so an estimator that resumes in mid-report
+after a core reset costs exactly one dropped report.
+
+Flow control and cycle budget
+-----------------------------
+
+The MAC array is the bottleneck, so its passes run back to back. With 8 lanes
+and P = 32, N3 = 38, R = 4, L = 4, M = 4, W = 8:
+
+================= =============================================== =======
+pass              work                                            cycles
+================= =============================================== =======
+port selection    16 offsets after the last sums settle           about 24
+combine           16 products per lane per unit                   608
+energy            R N3 N3 products per lane                       5,776
+last delay select runs after the last energy pass                 about 80
+reprojection      R M N3 products per lane                        608
+quantize and send last layer, then about 21 words                 about 150
+total                                                             about 7,250
+================= =============================================== =======
+
+With LANES = 4 each lane serves two selected ports and the array passes take
+twice as long. Earlier layers' delay selections overlap the next layer's energy
+pass, and earlier layers' quantization overlaps the next layer's reprojection.
+
+Capture holds ``est_ready`` low in three cases:
+
+* from a report's last beat until that report has been handed to the array or
+  dropped, so the port sums are read before the next report restarts them;
+* on the beat with index P x N3 - 1 (known from the count) until the array is
+  within the port-selection time of finishing the report ahead;
+* while the core is in reset.
+
+So every report leaves within 7,500 cycles (8 lanes) of its last beat at any
+arrival rate, est_valid held high included, and the array finishes one report
+about every 7,100 cycles. The latency is counted from the edge that accepts the
+beat with est_last to the edge that accepts the word with rpt_last, with
+rpt_ready held high. The bound is stated at 8 lanes, so a 4-lane build is held
+to twice the cycles.
+
+Clocks and resets
+-----------------
+
+========== ======= =========================================================
+clock      period  clocks
+========== ======= =========================================================
+clk_core   1.0 ns  everything except the clk_cfg side of the register bridge
+clk_cfg    4.0 ns  request, field and read-data registers of the bridge
+========== ======= =========================================================
+
+The clocks are asynchronous to each other. Both run at 10 ns in scan shift.
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. rst_core_n also has a synchronizer in
+clk_cfg. Every other flop has a synchronous reset from its domain's synchronizer,
+so it maps to a scan flop. The clock-gate wrapper ORs the domain reset into the
+enable, so gated registers are reset too. In shift mode scan_mode takes the reset
+pins around the synchronizers.
+
+Each reset clears its own domain only.
+
+========== ==================================================================
+reset      effect
+========== ==================================================================
+rst_core_n est_ready and rpt_valid fall at once. Contexts, capture, array,
+           sequencer, registers and counters clear, and the configured flag
+           clears. A report being sent is cut, and the next report starts
+           with rpt_first. cfg_ack is held low in clk_cfg. A request whose
+           acknowledge was not yet delivered executes once more after the
+           reset, on the reset state.
+rst_cfg_n  cfg_ack falls at once and the request register clears, so the
+           core sees the request fall. The held address, write flag and
+           data have no reset and keep their values. Core registers do not
+           change.
+========== ==================================================================
+
+The minimum length of each reset is 16 ns with both clocks running: 16
+clk_core and 4 clk_cfg cycles. That covers the two-flop synchronizers in both
+domains (3 cycles of the slower clock) and the round trip of the request and
+acknowledge levels, so a handshake in flight is cleared on both sides before
+release. A reset may be released in any cycle, and ports accept a transfer from
+the first cycle after their domain's synchronizer releases.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+cfg_req is registered in clk_cfg together with cfg_we, cfg_addr and cfg_wdata.
+The held fields load only when a new request is registered and have no reset, so
+they are stable whenever the core can sample them. The request level crosses to
+clk_core through a two-flop synchronizer. The core executes once per rising edge
+of the synchronized level and raises its acknowledge level, with the read data
+already in a register. The level crosses back, the read data is captured in
+clk_cfg as the acknowledge is delivered, and cfg_ack rises. When cfg_req falls,
+the core sees the level fall and lowers its acknowledge, and cfg_ack falls.
+
+A clk_cfg flag is set when an acknowledge is delivered and cleared when cfg_req
+falls. While it is set the request is not presented to the core, so a core
+reset after delivery never repeats the request.
+
+A request takes about 3 clk_cfg plus 4 clk_core cycles to its acknowledge.
+
+Units
+-----
+
+====================== =========================================================
+unit                   job
+====================== =========================================================
+csi_capture            counts beats, writes the channel buffer, sums port power,
+                       holds est_ready, owns the capture context
+csi_chan_buf           10 x fakeram_256x128 as two halves of five banks
+csi_port_sel           scores the offsets and builds the selected-port list
+csi_mac_array          LANES x csi_lane, operand fan-out and dump collection
+csi_lane               one complex product per cycle into one accumulator
+csi_dft_weight         phase accumulator and quarter-wave table
+csi_delay_sel          magnitude squared of the dumps, energy per delay, window
+                       and delay choice
+csi_coef_buf           2 sets of fakeram_256x128 + fakeram7_256x32, normalizer
+                       and block exponents
+csi_proj_buf           fakeram7_64x256, word 16 l + j, 8 ports x 16-bit I and Q
+csi_quant              keys, threshold search, bitmap, amplitudes, phases
+csi_report_seq         bit packer and two-entry skid buffer
+csi_regs               register file, commit check, status, core side of the
+                       bridge
+csi_cfg_bridge         clk_cfg side of the bridge
+csi_ctrl               array and send contexts, pass scheduler, ownership of
+                       half, coefficient set and projection buffer
+csi_top                ports, reset synchronizers, output gating
+====================== =========================================================
+
+Wrappers hold every SRAM (csi_sram_256x128, csi_sram_256x32, csi_sram_64x256),
+clock gate (csi_clock_gate) and synchronizer (csi_sync, csi_reset_sync). The
+interfaces between units are in :doc:`units`.
+
+Floorplan
+---------
+
+The die is a rectangle about 2.5 times as wide as tall. The 15 SRAMs stand in
+one row along the north side, directly under a strip of 6% of the height that
+holds no cells, because the reduced revision gives that strip up. Logic fills a
+band along the south side, a column at each end of the row, and the space under
+the projection buffer. Estimates enter on the west edge and reports leave on the
+east, so capture and the register bridge sit in the west column, and the
+sequencer in the east. The lanes spread along the band under the east end of the
+channel buffer and the coefficient buffer, with the DFT generator and the
+delay-selector gather at their centre. Register port and scan pins are on the
+north edge, clocks and resets near the middle of the south edge.
+
+The outline is fixed at RTL freeze from the cell area of a trial run through
+scan, clock tree and hold repair: the reduced outline at 56% utilization and
+the base 6% taller, about 48%.

@@ -1,0 +1,130 @@
+Unit interfaces
+===============
+
+These are the signals between the units of csi_top. Everything here is on
+clk_core with the synchronous active-low reset ``rst_n`` from the core reset
+synchronizer, unless the table says otherwise. Types are in ``csi_pkg``.
+
+Conventions
+-----------
+
+* A pulse is high for one cycle. A level holds until the named event.
+* ``*_valid``/``*_ready`` pairs transfer when both are high at an edge.
+* SRAM wrappers give read data in the cycle after the read (one cycle latency).
+  The kit macros drive unknown data after a cycle without a read, so a unit
+  only uses read data in the cycle after its own read.
+* Register banks with an enable may use csi_clock_gate. It takes ``enable``,
+  ``rst_n`` and ``scan_en`` and keeps the clock running during reset.
+
+Front: capture, port selection and registers
+--------------------------------------------
+
+csi_capture to csi_chan_buf (write port):
+
+=============== ===== ==============================================
+signal          width meaning
+=============== ===== ==============================================
+wr_en           1     write beat
+wr_half         1     channel-buffer half
+wr_addr         11    beat index u P + p (bank = addr[10:8], row = addr[7:0])
+wr_data         128   the beat as received
+=============== ===== ==============================================
+
+csi_mac_array to csi_chan_buf (read port):
+
+=============== ===== ==============================================
+rd_en           1     read
+rd_half         1     half
+rd_addr         11    beat index
+rd_data         128   out, valid the cycle after rd_en
+=============== ===== ==============================================
+
+The control never lets capture and the array use the same half. If both ports
+hit one bank in a cycle the write wins (a design error that an assertion
+reports).
+
+Front to csi_ctrl (job handoff):
+
+=============== ===================== ======================================
+signal          type                  meaning
+=============== ===================== ======================================
+job_valid       1, out of front       a captured, port-selected report
+job_ready       1, out of csi_ctrl    the array takes it (array idle)
+job_config      csi_config_t          the report's context
+job_weights     csi_weights_t         the report's combiner weights
+job_half        1                     channel-buffer half holding it
+job_ports       csi_port_list_t       sel[k], k < 8 (entries past 2L unused)
+job_offset      4                     chosen offset m
+array_soon      1, out of csi_ctrl    the array will take a job within 32
+                                      cycles (idle, or in the last delay of
+                                      its last reprojection layer)
+=============== ===================== ======================================
+
+Capture writes the half that the last handed-over job did not use. It holds
+est_ready low from a last beat until the job is handed over or the report is
+dropped, and it holds the beat with index P N3 - 1 until ``array_soon``.
+
+csi_regs to the units:
+
+=============== ===================== ======================================
+active_config   csi_config_t          active set
+active_weights  csi_weights_t         active weights
+configured      1                     configured flag
+=============== ===================== ======================================
+
+Events into csi_regs (pulses): ``frame_error`` and ``unconfigured`` from
+capture, ``dropped`` from capture (a report dropped or discarded), ``sent`` from
+csi_report_seq (a last word accepted).
+
+Array: control, lanes, buffers and delay selection
+--------------------------------------------------
+
+csi_ctrl schedules the passes of csi_mac_array, owns csi_coef_buf,
+csi_delay_sel, csi_dft_weight and csi_proj_buf's write port, and fills the array
+and send contexts. Its internal signals are its own.
+
+csi_ctrl to the back end (send context):
+
+=============== ===================== ======================================
+send_valid      1                     a send context is loaded; set when the
+                                      report's reprojection starts, cleared
+                                      by ``sent``
+send_config     csi_config_t          context
+send_offset     4                     m
+send_starts     csi_starts_t          s[l]
+send_offsets    csi_offsets_t         o[l][j]
+layer_done      4                     bit l set once layer l's M words are in
+                                      the projection buffer; cleared by sent
+=============== ===================== ======================================
+
+csi_proj_buf ports:
+
+=============== ===== ==============================================
+wr_en           1     write (from csi_ctrl), always granted
+wr_addr         6     16 l + j
+wr_data         256   port k at 32k+31:32k, I low, Q high
+rd_en           1     read request (from csi_quant)
+rd_addr         6     word
+rd_grant        1     out, same cycle: rd_en and not wr_en
+rd_data         256   out, valid the cycle after a granted read
+=============== ===== ==============================================
+
+Back: quantizer and sequencer
+-----------------------------
+
+csi_quant reads the projection buffer for layer l once ``layer_done[l]`` is
+set, and hands fields to csi_report_seq:
+
+=============== ===== ==============================================
+field_valid     1     a field is offered
+field_ready     1     the packer takes it
+field_data      32    value, right-aligned
+field_width     6     bits, 1 to 32
+field_align     1     pad to a word boundary before this field
+field_last      1     last field of the report
+=============== ===== ==============================================
+
+csi_report_seq packs fields from bit 0 upward, builds the header word itself
+from the send context, marks rpt_first and rpt_last, and pulses ``sent`` when the
+last word is accepted. Its two-entry skid buffer drives the rpt ports from
+registers.
