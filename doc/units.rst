@@ -16,6 +16,20 @@ Conventions
 * Register banks with an enable may use csi_clock_gate. It takes ``enable``,
   ``rst_n`` and ``scan_en`` and keeps the clock running during reset.
 
+RTL conventions
+---------------
+
+* SystemVerilog, one module per file, one statement per line, types from
+  ``csi_pkg``.
+* Every flop has the synchronous active-low reset ``rst_n``, so it maps to a scan
+  flop. Only the reset synchronizers have an asynchronous reset. No latches.
+* SRAMs, clock gates and synchronizers are used only through their wrappers
+  (csi_sram_*, csi_clock_gate, csi_sync, csi_reset_sync).
+* Every unit is pipelined for 1.0 GHz at the slow corner with scan flops, clock
+  gates, 5% OCV and 30 ps of uncertainty. A 16 x 16 multiplier takes two or three
+  stages, a 40-bit add about one, and SRAM clock-to-data is about 240 ps.
+* No system task or tool-specific ``ifdef`` outside assertions.
+
 Front: capture, port selection and registers
 --------------------------------------------
 
@@ -128,3 +142,41 @@ csi_report_seq packs fields from bit 0 upward, builds the header word itself
 from the send context, marks rpt_first and rpt_last, and pulses ``sent`` when the
 last word is accepted. Its two-entry skid buffer drives the rpt ports from
 registers.
+
+Bench vectors
+-------------
+
+Each bench case is a folder ``tests/cases/<case>/`` with two ``$readmemh`` files.
+Line 0 of each file holds the number of entries that follow, in its low 32 bits,
+and entries start at line 1. Lines are fixed-width hex.
+
+``stim.hex`` has 36 hex digits (144 bits) a line, executed strictly in order:
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+143:140   op: 1 register write, 2 register read and compare, 3 estimate beat,
+          4 idle (est_valid low) for data[31:0] clk_core cycles, 5 wait until
+          data[31:0] expected report words have been received in all
+139:136   flags: for op 3, bit 0 is est_last
+135:128   register address (ops 1 and 2)
+127:0     data: ops 1 and 2 use data[31:0], op 3 uses all 128 bits as est_data
+========= ==================================================================
+
+Consecutive beats are offered back to back with est_valid held high, and the
+bench waits for est_ready on each. A register op waits until its four-phase
+handshake completes (cfg_ack rose and fell) before the next op. Report words are
+received concurrently at all times.
+
+``expect.hex`` has 20 hex digits (80 bits) a line, the expected report words in
+order of arrival:
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+79:76     flags: bit 0 rpt_first, bit 1 rpt_last
+75:64     report number within the case, for messages
+63:0      rpt_data
+========= ==================================================================
+
+The plusarg ``+case=<case>`` selects the folder, relative to the project root.

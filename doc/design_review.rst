@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. They
+worked concrete cases through it and reported only faults they could show. A
+second reading of the plan against the requirements found five more cases
+(SR-1 to SR-5). Each row gives the failing case, its severity, the fix that is now
+in the specification, and the test or run that covers it. A test named here is a
+run of the top-level testbench (:doc:`verification`) unless the row says
+otherwise.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With est_valid held high, the second report waits for the array and
+       leaves about 13,000 cycles after its last beat.
+     - high
+     - Capture holds the beat with index P x N3 - 1 until the array is within
+       the port-selection time of finishing the report ahead.
+     - workload run: five rank-4, 32-port, 38-unit reports back to back,
+       worst latency printed and held to 7,500 cycles at 8 lanes
+   * - DR-2
+     - The next report's unit-0 beats restart the port sums while the port
+       selector is still scoring, so a wrapped best window is missed.
+     - high
+     - est_ready stays low from a last beat until the report is handed to the
+       array or dropped.
+     - portsum case: the DR-2 powers sent back to back, offset 14 must win
+   * - DR-3
+     - Field-by-field range checks leave no legal order of writes for some
+       reconfigurations, and a first beat between writes samples a mixed set.
+     - medium
+     - Shadow registers and one commit that checks all ranges together.
+     - reconfig case: rank 2 to rank 4 in several write orders with a first
+       beat between two writes, and an illegal commit
+   * - DR-4
+     - A fixed coefficient shift leaves weak inputs as rounding noise.
+     - medium
+     - Per-word block exponents (see SR-2).
+     - scale case: one channel at full scale and scaled by 2^-8; the model
+       test checks that the two reports agree within one quantization step
+   * - DR-5
+     - Handshake outputs from synchronously reset flops accept a transfer
+       during reset.
+     - high
+     - est_ready, rpt_valid and cfg_ack are ANDed with the reset
+       synchronizer outputs, which assert at once.
+     - reset runs: resets at several phases within a cycle during full-rate
+       transfers, and with the clock stopped; assertion that valid and ready
+       are never both high on an edge in reset
+   * - DR-6
+     - A core reset in mid-handshake gives an acknowledge with cleared data
+       and repeats the request.
+     - high
+     - cfg_ack held low by the core reset synchronized into clk_cfg, and a
+       delivered flag that masks the request until cfg_req falls.
+     - core-reset sweep over every core cycle from execution to cfg_ack
+   * - DR-7
+     - Registers behind clock gates never see the reset.
+     - medium
+     - The clock-gate wrapper ORs the reset into the enable.
+     - four-state reset simulation of the netlist
+   * - DR-8
+     - A clk_cfg reset clears the held fields while the core samples them.
+     - medium
+     - Held fields have no reset and load only with a new request.
+     - cfg-reset sweep over the core cycles after a request; every shadow
+       register read back
+   * - DR-9
+     - Framing by count never recovers from a cut report.
+     - medium
+     - est_last closes a report; a wrong count drops it with frame_error.
+     - framing case and the core reset at beat 500 with the estimator
+       resuming
+   * - DR-10
+     - The logic band alone cannot hold the logic at the reduced outline.
+     - high
+     - Two logic end columns, 3 um pin channels, lanes spread over about
+       160 um of band.
+     - floorplan check in CI: density per region at most 70%, and the
+       global-route overflow map
+   * - DR-11
+     - The lane budget was below its own arithmetic.
+     - medium
+     - Lanes budgeted at 3,500 to 4,000 cells; LANES chosen from the first
+       synthesis, with the latency goal taken per lane.
+     - first synthesis at LANES = 8 and 4 (run record)
+   * - DR-12
+     - Outlines fixed from the synthesized area overflow after scan and
+       repair.
+     - medium
+     - Outlines fixed at RTL freeze from a trial run through scan, clock tree
+       and hold repair.
+     - trial run at freeze with the utilization script
+   * - SR-1
+     - With the encoder stalled for 2,500 cycles, the next report's delay
+       selection overwrote the window start and delays of the report being
+       sent.
+     - high
+     - Each report keeps its offset, window starts and delays in its own send
+       context until its last word is accepted.
+     - stall run: rpt_ready held low for 2,500 cycles with reports back to
+       back
+   * - SR-2
+     - One block exponent for all layers rounds the coefficients of a weak
+       layer to zero.
+     - medium
+     - Every layer-unit word is normalized to its own largest value, and the
+       projection aligns the words to the layer's largest exponent.
+     - weak-layer case, layer 3 combining 24 dB below layer 0
+   * - SR-3
+     - The delay window was not defined as cyclic, so energy around delay 0
+       was split.
+     - medium
+     - The window is (s + i) mod N3 with starts 0 to N3 - 1 and the lowest
+       start winning a tie; the report's decoding rule says the same.
+     - wrap case: equal energy at delays 36, 37, 0 and 1
+   * - SR-4
+     - A core reset during sending joins two reports at the encoder.
+     - high
+     - New output rpt_first marks the first word of each report, and the
+       encoder discards an unfinished report when it sees it.
+     - core reset while a report is sent: the cut words match, and the next
+       report starts with rpt_first
+   * - SR-5
+     - After a core reset, reports are captured with a configuration that
+       nobody set.
+     - high
+     - A configured flag, cleared by core reset and set by a successful
+       commit; reports that start while it is clear are discarded.
+     - framing case (report before any commit) and the core-reset run
