@@ -180,7 +180,7 @@ s = 0 to N3-1::
 
 The window start ``s[l]`` is the s with the largest WE(s), the lowest s on a tie.
 Within that window the M delays with the largest E are chosen. On equal energy
-the lower delay index t wins. The chosen delays are reported and reprojected as
+the lower delay index t wins (the index itself, not its offset in the window). The chosen delays are reported and reprojected as
 window offsets ``o[l][j] = (t - s[l]) mod N3`` in ascending order, j = 0 to M-1,
 so delay ``t[l][j] = (s[l] + o[l][j]) mod N3``. A receiver decodes the delays the
 same way.
@@ -199,6 +199,7 @@ Each layer has 2LM coefficients, numbered ``n = 2L j + k`` (delay-major), with
     key(n) = 0                         if p = 0
            = 4 e + f + 1               otherwise, e = floor(log2 p),
                                        f = the two bits below the leading one
+                                       (zeros below bit 0, so key(2) = 5)
     pol(n) = 0 if k < L, else 1
 
 The key is a power in quarter octaves (0.75 dB steps), from 0 to 120.
@@ -287,9 +288,12 @@ report while unconfigured       report discarded at est_last, ``unconfigured``
                                 set
 =============================== ============================================
 
-A dropped report frees its half at once and costs no array time. Framing always
-recovers at the next ``est_last``, so an estimator that resumes in mid-report
-after a core reset costs exactly one dropped report.
+A report that starts while the block is not configured sets only
+``unconfigured``, whatever its count. A dropped report frees its half at once and
+costs no array time. Framing always recovers at the next ``est_last``. After a
+core reset the block is not configured, so reports are discarded until software
+commits again, and an estimator that resumed in mid-report then costs no more
+than the one report that was cut.
 
 Flow control and cycle budget
 -----------------------------

@@ -146,37 +146,8 @@ registers.
 Bench vectors
 -------------
 
-Each bench case is a folder ``tests/cases/<case>/`` with two ``$readmemh`` files.
-Line 0 of each file holds the number of entries that follow, in its low 32 bits,
-and entries start at line 1. Lines are fixed-width hex.
-
-``stim.hex`` has 36 hex digits (144 bits) a line, executed strictly in order:
-
-========= ==================================================================
-bits      field
-========= ==================================================================
-143:140   op: 1 register write, 2 register read and compare, 3 estimate beat,
-          4 idle (est_valid low) for data[31:0] clk_core cycles, 5 wait until
-          data[31:0] expected report words have been received in all
-139:136   flags: for op 3, bit 0 is est_last
-135:128   register address (ops 1 and 2)
-127:0     data: ops 1 and 2 use data[31:0], op 3 uses all 128 bits as est_data
-========= ==================================================================
-
-Consecutive beats are offered back to back with est_valid held high, and the
-bench waits for est_ready on each. A register op waits until its four-phase
-handshake completes (cfg_ack rose and fell) before the next op. Report words are
-received concurrently at all times.
-
-``expect.hex`` has 20 hex digits (80 bits) a line, the expected report words in
-order of arrival:
-
-========= ==================================================================
-bits      field
-========= ==================================================================
-79:76     flags: bit 0 rpt_first, bit 1 rpt_last
-75:64     report number within the case, for messages
-63:0      rpt_data
-========= ==================================================================
-
-The plusarg ``+case=<case>`` selects the folder, relative to the project root.
+The testbench cases and the format of their ``stim.hex`` and ``expect.hex`` files
+are described in ``tests/cases/README.rst``, next to the files, which the
+reference model's generator writes (160-bit stimulus records with the opcode in
+bits 159:152, 68-bit expected words with rpt_first in bit 65 and rpt_last in bit
+64).
