@@ -1,8 +1,8 @@
 // Shared sizes and context types
 package csi_pkg;
 
-  // Lanes of the MAC array, 8 or 4
-  localparam int LANES = 8;
+  // Lanes of the MAC array: 4 is nearer the planned size (65,294 cells against 82,383 at 8)
+  localparam int LANES = 4;
 
   localparam int PORTS_MAX = 32;
   localparam int UNITS_MAX = 38;
