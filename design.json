@@ -24,26 +24,77 @@
     "rtl/csi_ctrl.sv",
     "rtl/csi_top.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "csi_tb",
-    "files": ["tb/csi_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/csi_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=configs",
+      "+case=framing",
+      "+case=reconfig",
+      "+case=scale",
+      "+case=portsum",
+      "+test=stall",
+      "+test=backpressure +case=configs,framing,reconfig,scale,portsum +seed=7",
+      "+test=reset_traffic +seed=2",
+      "+test=reset_phase +seed=3",
+      "+test=reset_bridge +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/csi_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/csi_func.sdc"]},
-  "goal": {"figure": "report_latency_at_8_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/csi_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "report_latency_at_8_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,8 +6,8 @@ worked concrete cases through it and reported only faults they could show. A
 second reading of the plan against the requirements found five more cases
 (SR-1 to SR-5). Each row gives the failing case, its severity, the fix that is now
 in the specification, and the test or run that covers it. A test named here is a
-run of the top-level testbench (:doc:`verification`) unless the row says
-otherwise.
+run of the top-level testbench, listed in the Runs section of the
+document Top-level testbench, unless the row says otherwise.
 
 Findings
 --------

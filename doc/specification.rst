@@ -323,7 +323,8 @@ Capture holds ``est_ready`` low in three cases:
 * from a report's last beat until that report has been handed to the array or
   dropped, so the port sums are read before the next report restarts them;
 * on the beat with index P x N3 - 1 (known from the count) until the array is
-  within the port-selection time of finishing the report ahead;
+  within the port-selection time of finishing the report ahead (a report that
+  started unconfigured never waits);
 * while the core is in reset.
 
 So every report leaves within 7,500 cycles (8 lanes) of its last beat at any
@@ -368,8 +369,8 @@ rst_cfg_n  cfg_ack falls at once and the request register clears, so the
            change.
 ========== ==================================================================
 
-The minimum length of each reset is 16 ns with both clocks running: 16
-clk_core and 4 clk_cfg cycles. That covers the two-flop synchronizers in both
+The minimum length of each reset is 16 clk_core cycles and 4 clk_cfg cycles,
+whichever is longer (16 ns at the nominal periods), with both clocks running. That covers the two-flop synchronizers in both
 domains (3 cycles of the slower clock) and the round trip of the request and
 acknowledge levels, so a handshake in flight is cleared on both sides before
 release. A reset may be released in any cycle, and ports accept a transfer from
@@ -389,7 +390,12 @@ the core sees the level fall and lowers its acknowledge, and cfg_ack falls.
 
 A clk_cfg flag is set when an acknowledge is delivered and cleared when cfg_req
 falls. While it is set the request is not presented to the core, so a core
-reset after delivery never repeats the request.
+reset after delivery never repeats the request. cfg_ack falls while the core is
+in reset and rises again, with the same read data, when the reset ends, so a
+master that missed it still completes the transfer. A master must lower cfg_req
+while rst_cfg_n is asserted, because a request that is still high when that
+reset ends is taken as a new request. For a write, cfg_rdata returns the
+register's value before the write.
 
 A request takes about 3 clk_cfg plus 4 clk_core cycles to its acknowledge.
 

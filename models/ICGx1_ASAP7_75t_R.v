@@ -1,17 +1,19 @@
-// Behavioural model of the kit's clock gate for local simulation (the sign-off tool brings its own)
+// Behavioural stand-in for the kit clock-gate cell in local simulation (the sign-off tool brings its own)
 module ICGx1_ASAP7_75t_R (
-  output GCLK,
-  input  ENA,
-  input  SE,
-  input  CLK
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
 );
 
-  reg enable_latch;
+  logic enable_latched;
 
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
 
-  assign GCLK = CLK & enable_latch;
+  assign GCLK = CLK & enable_latched;
 
 endmodule

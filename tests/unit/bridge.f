@@ -1,7 +1,7 @@
 // Sources of the register-bridge unit bench, from the repository root
 rtl/csi_pkg.sv
 rtl/csi_clock_gate.sv
-tests/unit/ICGx1_ASAP7_75t_R.sv
+models/ICGx1_ASAP7_75t_R.v
 rtl/csi_sync.sv
 rtl/csi_reset_sync.sv
 rtl/csi_regs.sv

@@ -11,7 +11,7 @@ verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -Irtl --top-module csi_
     rtl/csi_pkg.sv rtl/csi_dft_weight.sv tests/unit/csi_dft_weight_tb.sv > $out/obj_dft.log 2>&1
 verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -Irtl --top-module csi_delay_sel_tb \
     -Mdir $out/obj_delay -o sim \
-    rtl/csi_pkg.sv tests/unit/ICGx1_ASAP7_75t_R.sv rtl/csi_clock_gate.sv rtl/csi_delay_sel.sv \
+    rtl/csi_pkg.sv models/ICGx1_ASAP7_75t_R.v rtl/csi_clock_gate.sv rtl/csi_delay_sel.sv \
     tests/unit/csi_delay_sel_tb.sv > $out/obj_delay.log 2>&1
 
 status=0
