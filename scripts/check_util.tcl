@@ -1,0 +1,123 @@
+# Utilization and threshold-voltage mix of csi_top: LAYOUT=placed.def openroad -exit -no_init scripts/check_util.tcl
+if {![info exists ::env(LAYOUT)] || ![file exists $::env(LAYOUT)]} {
+    puts "check_util FAIL no layout: set LAYOUT to a DEF or database"
+    exit 1
+}
+set layout $::env(LAYOUT)
+set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
+
+# Layout settings
+set settings {}
+set config [open $config_file]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $config
+foreach name {CSI_CORE_MARGIN CSI_UTILIZATION_LIMIT} {
+    if {![dict exists $settings $name]} {
+        puts "check_util FAIL $name is not set in $config_file"
+        exit 1
+    }
+}
+
+# Layout
+if {[string match *.odb $layout]} {
+    read_db $layout
+} else {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach sram {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+        read_lef $platform/lef/$sram.lef
+    }
+    read_def $layout
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "check_util FAIL $layout holds no design"
+    exit 1
+}
+proc um2 {dbu2} {
+    expr {$dbu2 / double([ord::microns_to_dbu 1.0]) ** 2}
+}
+
+# The core is the die less the margin of the layout settings, because a DEF carries no core
+set die [$block getDieArea]
+set margin [ord::microns_to_dbu [dict get $settings CSI_CORE_MARGIN]]
+set core_x0 [expr {[$die xMin] + $margin}]
+set core_y0 [expr {[$die yMin] + $margin}]
+set core_x1 [expr {[$die xMax] - $margin}]
+set core_y1 [expr {[$die yMax] - $margin}]
+set core_area [um2 [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]]
+
+# Cells by kind and flavour
+set macro_area 0.0
+set cell_area 0.0
+set tap_area 0.0
+set other_physical 0
+set cells 0
+set unknown {}
+array set flavours {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set width [expr {max(0, min([$box xMax], $core_x1) - max([$box xMin], $core_x0))}]
+        set height [expr {max(0, min([$box yMax], $core_y1) - max([$box yMin], $core_y0))}]
+        set macro_area [expr {$macro_area + [um2 [expr {double($width) * $height}]]}]
+        continue
+    }
+    set area [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+        set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [regexp {^(FILLER|DECAP)} $name]} {
+        incr other_physical
+        continue
+    }
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+        lappend unknown $name
+        continue
+    }
+    incr flavours($flavour)
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $unknown]} {
+    puts "check_util FAIL [llength $unknown] cells of no known flavour: [lrange [lsort -unique $unknown] 0 4]"
+    exit 1
+}
+if {$cells == 0 || $macro_area >= $core_area} {
+    puts "check_util FAIL $cells standard cells, [format %.0f $macro_area] um2 of macros in [format %.0f $core_area] um2 of core"
+    exit 1
+}
+
+# Figures
+set failures 0
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set utilization_limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTILIZATION_LIMIT) : [dict get $settings CSI_UTILIZATION_LIMIT]}]
+set passed [expr {$utilization <= $utilization_limit}]
+incr failures [expr {!$passed}]
+puts [format "utilization_pct %.1f limit %s %s (%.0f um2 of cells over %.0f um2: core %.0f less macros %.0f)" \
+    $utilization $utilization_limit [expr {$passed ? "ok" : "FAIL"}] $cell_area $free_area $core_area $macro_area]
+puts [format "utilization_with_taps_pct %.1f (%.0f um2 of taps)" [expr {100.0 * ($cell_area + $tap_area) / $free_area}] $tap_area]
+
+set slvt_share [expr {100.0 * $flavours(SL) / $cells}]
+set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 32}]
+set passed [expr {$slvt_share <= $slvt_limit}]
+incr failures [expr {!$passed}]
+puts [format "slvt_pct %.1f limit %s %s (%d of %d cells)" $slvt_share $slvt_limit [expr {$passed ? "ok" : "FAIL"}] $flavours(SL) $cells]
+puts [format "cells %d: RVT %d, LVT %d, SLVT %d; fill and decap %d left out" $cells $flavours(R) $flavours(L) $flavours(SL) $other_physical]
+
+if {$failures} {
+    puts "check_util FAIL ($failures of 2)"
+    exit 1
+}
+puts "check_util PASS"

@@ -1,0 +1,25 @@
+#!/bin/bash
+# The reset simulation on netlists whose rpt_first flop has no reset: each must fail on rpt_first.
+# tests/cases/reset_faults/run.sh [WORK_DIR] [NETLIST.v ...]
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+work=${1:-build/csi/reset_faults}
+shift || true
+netlists=("$@")
+[ ${#netlists[@]} -gt 0 ] || netlists=(build/csi/synth/csi_top.v build/csi/results/3_3_place_gp.v)
+mkdir -p "$work"
+
+status=0
+for netlist in "${netlists[@]}"; do
+    name=$(basename "$netlist" .v)
+    python3 tests/cases/reset_faults/plant.py "$netlist" "$work/$name.v" rpt_first || { status=2; continue; }
+    tools/reset_sim.sh "$work/$name.v" "$work/$name" > "$work/$name.txt" 2>&1
+    code=$?
+    if [ "$code" -ne 0 ] && grep -qE '^reset_outputs .*rpt_first x.* FAIL$' "$work/$name.txt"; then
+        echo "caught: $name without the rpt_first reset ($(grep -m1 '^reset_outputs' "$work/$name.txt"))"
+    else
+        echo "missed: $name without the rpt_first reset (exit $code)"
+        status=1
+    fi
+done
+exit $status

@@ -1,0 +1,38 @@
+#!/bin/bash
+# The utilization and clock-tree checks on bad layouts: each must fail, and for the planted reason.
+# tests/cases/util_faults/run.sh [PLACED.def] [WORK_DIR]
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+placed=${1:-build/csi/results/3_3_place_gp.def}
+work=${2:-build/csi/util_faults}
+openroad=${OPENROAD:-openroad}
+mkdir -p "$work"
+python3 tests/cases/util_faults/plant.py "$placed" "$work" || exit 2
+
+status=0
+expect() {
+    local label=$1 pattern=$2 log=$3 exit_code=$4
+    if [ "$exit_code" -ne 0 ] && grep -qE "$pattern" "$log" && ! grep -q ' PASS$' "$log"; then
+        echo "caught: $label ($(grep -m1 -E "$pattern" "$log"))"
+    else
+        echo "missed: $label (exit $exit_code)"
+        status=1
+    fi
+}
+
+# SLVT over its limit
+LAYOUT="$work/slvt.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/slvt.txt" 2>&1
+expect "SLVT share over 32%" '^slvt_pct .* FAIL' "$work/slvt.txt" $?
+
+# A DEF that stops short
+LAYOUT="$work/truncated.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/truncated.txt" 2>&1
+expect "truncated DEF" 'ERROR|Error|FAIL' "$work/truncated.txt" $?
+
+# No layout at all
+LAYOUT="$work/missing.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/missing.txt" 2>&1
+expect "missing DEF" '^check_util FAIL no layout' "$work/missing.txt" $?
+
+# The placed design has no clock tree yet
+LAYOUT="$placed" "$openroad" -exit -no_init -no_splash scripts/check_clock_tree.tcl > "$work/no_tree.txt" 2>&1
+expect "no clock tree" '^clock_tree clk_core slow FAIL none built' "$work/no_tree.txt" $?
+exit $status
