@@ -69,7 +69,7 @@
       "+case=scale",
       "+case=portsum",
       "+test=stall",
-      "+test=backpressure +case=configs,framing,reconfig,scale,portsum +seed=7",
+      "+test=backpressure +case=configs,framing,reconfig,scale,portsum,threshold +seed=7",
       "+test=reset_traffic +seed=2",
       "+test=reset_phase +seed=3",
       "+test=reset_bridge +seed=4"

@@ -614,6 +614,48 @@ def case_portsum():
     return case
 
 
+THRESHOLD = Config(P=4, N3=1, L=2, d=2, R=2, M=1, W=1, K0=2)
+
+
+def case_threshold():
+    case = Case("threshold", "thresholds at the top of an octave with more "
+                "ties than room")
+    cfg = THRESHOLD
+
+    # Layer l combines antenna l alone. Each word's largest part is near
+    # full scale, so its exponent is 20 and h = 64 m gives the mantissa m.
+    # With N3 = 1, y16 = m * 32767 >> 16, so m = 2 v + 1 (2 v below zero)
+    # gives y16 = v.
+    targets = [
+        [(255, 170), (230, 0), (160, 165), (0, -230)],
+        [(-40, 40), (0, 56), (200, 0), (40, -40)],
+    ]
+    h = zero_channel(cfg.P, cfg.N3)
+    for p in range(cfg.P):
+        for l, layer in enumerate(targets):
+            yi, yq = layer[p]
+            h[p][l][0] = tuple(64 * (2 * v + 1 if v >= 0 else 2 * v)
+                               for v in (yi, yq))
+    weights = [(0, 0)] * 16
+    weights[0] = (16384, 0)
+    weights[5] = (16384, 0)
+    case.comment(f"octave-top thresholds: {cfg}")
+    case.configure(cfg, weights)
+    report = case.report(h, cfg, label="octave top")
+
+    # T = 63 and 47 are both 8 t + 7, where the fine pass finds no step and
+    # count(key > T) is the coarse pass's count. With one key above T and
+    # three ties for one place, a wrong count keeps a second tie.
+    for quant, threshold in zip(report.quant, (63, 47)):
+        above = sum(1 for k in quant.keys if k > threshold)
+        ties = sum(1 for k in quant.keys if k == threshold)
+        assert quant.threshold == threshold and above == 1 and ties == 3, \
+            (quant.keys, quant.threshold)
+    case.sync()
+    case.read(ADDR_COUNT)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "configs": case_configs,
@@ -621,6 +663,7 @@ CASES = {
     "reconfig": case_reconfig,
     "scale": case_scale,
     "portsum": case_portsum,
+    "threshold": case_threshold,
 }
 
 
