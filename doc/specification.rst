@@ -373,8 +373,10 @@ The minimum length of each reset is 16 clk_core cycles and 4 clk_cfg cycles,
 whichever is longer (16 ns at the nominal periods), with both clocks running. That covers the two-flop synchronizers in both
 domains (3 cycles of the slower clock) and the round trip of the request and
 acknowledge levels, so a handshake in flight is cleared on both sides before
-release. A reset may be released in any cycle, and ports accept a transfer from
-the first cycle after their domain's synchronizer releases.
+release. A reset may be released in any cycle. The estimate and report ports
+accept a transfer from the first cycle after the core synchronizer releases. The
+register port registers a request from the second clk_cfg edge after its
+synchronizer releases, because a registered copy of that reset gates it.
 
 Register bridge
 ~~~~~~~~~~~~~~~

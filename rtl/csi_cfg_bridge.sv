@@ -47,7 +47,21 @@ module csi_cfg_bridge (
     .q     (core_ack)
   );
 
-  assign new_request = rst_n & cfg_req & ~request_q;
+  // Requests count only outside a clk_cfg reset. A registered copy of the reset gates them,
+  // because the synchronizer output asserts asynchronously and must reach flops only as a reset.
+  logic port_live;
+  logic live_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_live <= 1'b0;
+    end else begin
+      port_live <= 1'b1;
+    end
+  end
+
+  assign live_req = port_live & cfg_req;
+  assign new_request = live_req & ~request_q;
 
   // An acknowledge seen while the core is in reset may come with cleared read data, so we
   // deliver none until the core is out of reset.
@@ -74,9 +88,9 @@ module csi_cfg_bridge (
       delivered <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      request_q <= cfg_req;
-      request_level <= cfg_req & ~delivered & ~deliver;
-      delivered <= cfg_req & (delivered | deliver);
+      request_q <= live_req;
+      request_level <= live_req & ~delivered & ~deliver;
+      delivered <= live_req & (delivered | deliver);
       if (deliver) begin
         ack_q <= 1'b1;
       end else if (!request_q && !core_ack) begin
