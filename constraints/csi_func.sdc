@@ -1,0 +1,3 @@
+# Functional mode of csi_top
+set csi_mode func
+source constraints/csi.sdc

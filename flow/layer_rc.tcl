@@ -1,0 +1,4 @@
+# Wire parasitics: the platform's values, and M8 and M9 from the extraction rules, which the platform leaves out.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,120 @@
+# SRAM row along the north side, directly under the reserved strip.
+# From west to east: C0..C9, CF0, CF1, X0 over X1, PROJ. Columns stand in pairs whose pin edges face
+# each other across a pin channel, and pairs stand back to back. Every macro is mirrored about x, so
+# its clock, address and control pins face the logic band.
+set block [ord::get_db_block]
+set die_height [expr {$::env(CSI_DIE_HEIGHT)}]
+set strip_bottom [expr {$die_height * (1.0 - $::env(CSI_STRIP_PERCENT) / 100.0)}]
+set channel [expr {$::env(CSI_PIN_CHANNEL)}]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+
+# Find the macros by master, then by their bank or set index
+set channel_banks {}
+set wide_sets {}
+set narrow_sets {}
+set projection {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram_256x128" && [regexp {gen_bank\\?\[([0-9]+)\\?\]} $name -> index]} {
+        dict set channel_banks $index $inst
+    } elseif {$master eq "fakeram_256x128" && [regexp {gen_set\\?\[([0-9]+)\\?\].*u_wide} $name -> index]} {
+        dict set wide_sets $index $inst
+    } elseif {$master eq "fakeram7_256x32" && [regexp {gen_set\\?\[([0-9]+)\\?\].*u_narrow} $name -> index]} {
+        dict set narrow_sets $index $inst
+    } elseif {$master eq "fakeram7_64x256"} {
+        lappend projection $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "SRAM [$inst getName] ($master) has no place in the plan"
+    }
+}
+if {[dict size $channel_banks] != 10 || [dict size $wide_sets] != 2 || [dict size $narrow_sets] != 2 || [llength $projection] != 1} {
+    error "expected 10 channel banks, 2 wide and 2 narrow coefficient sets and 1 projection SRAM;\
+           found [dict size $channel_banks], [dict size $wide_sets], [dict size $narrow_sets], [llength $projection]"
+}
+
+set columns {}
+foreach index [lsort -integer [dict keys $channel_banks]] {
+    lappend columns [list [dict get $channel_banks $index]]
+}
+lappend columns [list [dict get $wide_sets 0]] [list [dict get $wide_sets 1]]
+lappend columns [list [dict get $narrow_sets 0] [dict get $narrow_sets 1]]
+lappend columns $projection
+
+# Place the columns from west to east
+set x [expr {$core_left + $::env(CSI_END_COLUMN)}]
+set column_index 0
+set placed {}
+foreach column $columns {
+    # The west column of a pair turns its pins east (R180), the east column keeps them west (MX)
+    set facing_east [expr {$column_index % 2 == 0}]
+    set orientation [expr {$facing_east ? "R180" : "MX"}]
+    set width 0.0
+    set top $strip_bottom
+    foreach inst $column {
+        set master [$inst getMaster]
+        set macro_width [ord::dbu_to_microns [$master getWidth]]
+        set macro_height [ord::dbu_to_microns [$master getHeight]]
+        set width [expr {max($width, $macro_width)}]
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $macro_height}]] -orientation $orientation
+
+        # Snapping to the tracks may lift a macro into the strip: step it down by the M4 pitch
+        while {[ord::dbu_to_microns [[$inst getBBox] yMax]] > $strip_bottom + 1e-6} {
+            set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - 0.048}]
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        }
+        $inst setPlacementStatus LOCKED
+        set top [ord::dbu_to_microns [[$inst getBBox] yMin]]
+        lappend placed $inst
+    }
+    set x [expr {$x + $width + ($facing_east ? $channel : 0.0)}]
+    incr column_index
+}
+
+# Legality: inside the core, on the manufacturing grid, no overlap
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $placed {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+if {[ord::dbu_to_microns [[[lindex $placed end] getBBox] xMax]] > $core_right - $::env(CSI_END_COLUMN) + 1.0} {
+    error "the SRAM row leaves less than the planned end column in the east"
+}
+
+# Reserved strip along the north side: no cells
+create_blockage -region [list $core_left $strip_bottom $core_right $die_height]
+
+# Pin channels between facing pin edges: no cells
+for {set pair 0} {$pair < [llength $columns]} {incr pair 2} {
+    set west_column [lindex $columns $pair]
+    set east_column [lindex $columns [expr {$pair + 1}]]
+    set west_box [[lindex $west_column 0] getBBox]
+    set east_box [[lindex $east_column 0] getBBox]
+    set bottom [expr {max([[[lindex $west_column end] getBBox] yMin], [[[lindex $east_column end] getBBox] yMin])}]
+    set top [expr {min([$west_box yMax], [$east_box yMax])}]
+    create_blockage -region [list [ord::dbu_to_microns [$west_box xMax]] [ord::dbu_to_microns $bottom] \
+                                  [ord::dbu_to_microns [$east_box xMin]] [ord::dbu_to_microns $top]]
+}
+
+foreach inst $placed {
+    set box [$inst getBBox]
+    puts [format "macro %-45s %-16s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}

@@ -1,0 +1,69 @@
+# Splits placed items {x y object} in halves across their longer side until no part holds more than most.
+proc split_by_place {items most} {
+    if {[llength $items] <= $most} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $most] [split_by_place [lrange $sorted $half end] $most]]
+}
+
+# scan_en buffer tree
+# Leaves drive up to 32 SE pins each, and each higher level up to 16 buffers of the one below, built
+# over the sinks as the first global placement left them. The tree is kept from later buffering and
+# removal, which would otherwise rebuild it as a deep chain on the timed path from the port.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set root [[$block findBTerm scan_en] getNet]
+set loads [loads_of $root]
+set sinks [lmap iterm $loads {concat [[$iterm getInst] getLocation] [list $iterm]}]
+set tree {}
+set level 0
+set most 32
+set buffer_cell BUFx4f_ASAP7_75t_R
+while {[llength $sinks] > $most} {
+    set parents {}
+    set group_index 0
+    foreach group [split_by_place $sinks $most] {
+        set name "scan_en_${level}_$group_index"
+        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "${name}_buffer"]
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign $sink sink_x sink_y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr x $sink_x
+            incr y $sink_y
+        }
+        [$buffer findITerm Y] connect $net
+        lappend tree $buffer $net
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend parents [concat [$buffer getLocation] [list [$buffer findITerm A]]]
+        incr group_index
+    }
+    puts "scan: scan_en level $level, [llength $parents] buffers of $buffer_cell"
+    set sinks $parents
+    set most 16
+    set buffer_cell BUFx8_ASAP7_75t_R
+    incr level
+}
+foreach sink $sinks {
+    [lindex $sink 2] connect $root
+}
+foreach object $tree {
+    $object setDoNotTouch 1
+}

@@ -1,0 +1,39 @@
+"""Plants known faults in a placed DEF of csi_top: python3 faults.py PLACED.def FAULTY.def
+
+Each fault must make its own item of the floorplan check fail (the names after the colon):
+C3 turned to R0, so its pins face away from C2 (macro_orientation); C5 moved onto C4 (macro_legal);
+est_valid moved into the north strip (pin_sides); a scan_en buffer placed in the strip (keep_outs).
+"""
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+
+
+def component(name):
+    pattern = re.compile(r"^(    - " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) )(\S+)( ;)$", re.M)
+    found = pattern.search(text)
+    if not found:
+        sys.exit(f"{name} is not in the DEF")
+    return pattern, found
+
+
+def replace(name, x=None, y=None, orient=None):
+    global text
+    pattern, found = component(name)
+    head, old_x, old_y, middle, old_orient, tail = found.groups()
+    line = f"{head}{x or old_x} {y or old_y}{middle}{orient or old_orient}{tail}"
+    text = text[:found.start()] + line + text[found.end():]
+
+
+c4 = component(r"u_chan_buf.gen_bank\[4\].u_sram.u_macro")[1]
+replace(r"u_chan_buf.gen_bank\[3\].u_sram.u_macro", orient="N")
+replace(r"u_chan_buf.gen_bank\[5\].u_sram.u_macro", x=c4.group(2), y=c4.group(3))
+replace("scan_en_0_0_buffer", y="124000")
+
+pin = re.compile(r"(    - est_valid \+ NET est_valid .*?\+ FIXED \( )(-?\d+) (-?\d+)( \))", re.S)
+text, count = pin.subn(lambda m: f"{m.group(1)}{m.group(2)} 124000{m.group(4)}", text, count=1)
+if not count:
+    sys.exit("est_valid is not in the DEF")
+
+open(sys.argv[2], "w").write(text)
