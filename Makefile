@@ -98,3 +98,25 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Verification: the model's self-test, the committed cases against their generator, and the
+# sign-off command's function checks
+.PHONY: model-test cases-check function lanes8 checks ci
+
+model-test:
+	python3 model/test_model.py
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	test -n "$$(ls $(BUILD)/cases)"
+	for case in $$(ls $(BUILD)/cases); do diff -r $(BUILD)/cases/$$case tests/cases/$$case || exit 1; done
+
+function:
+	signoff run signoff/csi.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff_function
+
+lanes8:
+	scripts/bench_lanes8.sh $(BUILD)/lanes8
+
+# What CI runs
+ci: model-test cases-check function lanes8 ci-flow
