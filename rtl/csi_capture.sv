@@ -229,6 +229,8 @@ module csi_capture
   assign wr_data = a_data;
 
   // Stage B: each 16-bit part x = 256 hi + lo gives hi^2, hi lo and lo^2, summed over I and Q
+  // The bytes are widened to 17 bits before they are multiplied, so every product is exact
+  // whatever width a tool gives the expression. Each one lies within -2^15 and 2^16.
   logic [3:0][15:0] b_high;
   logic [3:0][16:0] b_cross;
   logic [3:0][16:0] b_low;
@@ -248,18 +250,33 @@ module csi_capture
       b_done <= 1'b0;
     end else begin
       for (int a = 0; a < 4; a++) begin
-        logic signed [7:0] real_high;
-        logic        [7:0] real_low;
-        logic signed [7:0] imag_high;
-        logic        [7:0] imag_low;
+        logic signed [16:0] real_high;
+        logic signed [16:0] real_low;
+        logic signed [16:0] imag_high;
+        logic signed [16:0] imag_low;
+        logic signed [16:0] real_high_square;
+        logic signed [16:0] real_cross;
+        logic signed [16:0] real_low_square;
+        logic signed [16:0] imag_high_square;
+        logic signed [16:0] imag_cross;
+        logic signed [16:0] imag_low_square;
 
-        real_high = a_data[32*a+8 +: 8];
-        real_low = a_data[32*a +: 8];
-        imag_high = a_data[32*a+24 +: 8];
-        imag_low = a_data[32*a+16 +: 8];
-        b_high[a] <= 16'(real_high * real_high) + 16'(imag_high * imag_high);
-        b_cross[a] <= 17'(real_high * $signed({1'b0, real_low})) + 17'(imag_high * $signed({1'b0, imag_low}));
-        b_low[a] <= 17'(real_low * real_low) + 17'(imag_low * imag_low);
+        real_high = 17'($signed(a_data[32*a+8 +: 8]));
+        real_low = 17'(a_data[32*a +: 8]);
+        imag_high = 17'($signed(a_data[32*a+24 +: 8]));
+        imag_low = 17'(a_data[32*a+16 +: 8]);
+
+        real_high_square = real_high * real_high;
+        real_cross = real_high * real_low;
+        real_low_square = real_low * real_low;
+        imag_high_square = imag_high * imag_high;
+        imag_cross = imag_high * imag_low;
+        imag_low_square = imag_low * imag_low;
+
+        // The low sum reaches 130,050 and fills all 17 bits, which b_low reads as unsigned
+        b_high[a] <= 16'(real_high_square + imag_high_square);
+        b_cross[a] <= real_cross + imag_cross;
+        b_low[a] <= real_low_square + imag_low_square;
       end
       b_valid <= a_valid;
       b_pair <= a_pair;

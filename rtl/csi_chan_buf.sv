@@ -17,10 +17,11 @@ module csi_chan_buf (
 );
 
   localparam int BANKS = 10;
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 128 / GROUPS;
 
   logic [BANKS-1:0]        write_hit;
   logic [BANKS-1:0]        read_hit;
-  logic [BANKS-1:0]        read_select;
   logic [BANKS-1:0][127:0] bank_data;
 
   for (genvar i = 0; i < BANKS; i++) begin : gen_bank
@@ -41,19 +42,29 @@ module csi_chan_buf (
   end
 
   // Read data: the bank read in the previous cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_select <= '0;
-    end else begin
-      read_select <= read_hit & ~write_hit;
-    end
-  end
+  // Each 16-bit slice of the read mux gets its own copy of the bank select, so that a
+  // select flop drives 16 mux bits beside it rather than a net across all 128. The eight
+  // copies are equal, and synthesis keeps them because it keeps every register.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    logic [BANKS-1:0]      read_select;
+    logic [GROUP_BITS-1:0] slice;
 
-  always_comb begin
-    rd_data = '0;
-    for (int i = 0; i < BANKS; i++) begin
-      rd_data = rd_data | bank_data[i] & {128{read_select[i]}};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select <= '0;
+      end else begin
+        read_select <= read_hit & ~write_hit;
+      end
     end
+
+    always_comb begin
+      slice = '0;
+      for (int i = 0; i < BANKS; i++) begin
+        slice = slice | bank_data[i][GROUP_BITS*g +: GROUP_BITS] & {GROUP_BITS{read_select[i]}};
+      end
+    end
+
+    assign rd_data[GROUP_BITS*g +: GROUP_BITS] = slice;
   end
 
   // The write wins a bank that both ports hit, which the control must never allow

@@ -153,11 +153,25 @@ module csi_coef_buf
     end
   end
 
+  // Exponent of the unit read
+  // We pick the unit by compare rather than by index, because a 6-bit index could pass
+  // the 38 entries. Reads stay below N3, so units 38 to 63 never occur and read as 0.
+  logic [4:0] unit_exponent;
+
+  always_comb begin
+    unit_exponent = '0;
+    for (int t = 0; t < UNITS_MAX; t++) begin
+      if (rd_unit == 6'(t)) begin
+        unit_exponent = exponents[rd_layer][t];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_shift <= '0;
     end else if (rd_en) begin
-      rd_shift <= layer_max[rd_layer] - exponents[rd_layer][rd_unit];
+      rd_shift <= layer_max[rd_layer] - unit_exponent;
     end
   end
 

@@ -96,10 +96,13 @@ module csi_port_sel
   // Window sum of the last L pair sums: add the newest and drop the one read L before.
   // Both start from zero, so the first windows see only what has been read.
   logic [3:0][39:0] taps;
+  logic [1:0]       leaving_tap;
   logic [39:0]      leaving;
   logic [41:0]      score;
 
-  assign leaving = taps[selected - 3'd1];
+  // L is 1 to 4 in every committed set, so two bits of L - 1 cover every tap
+  assign leaving_tap = 2'(selected - 3'd1);
+  assign leaving = taps[leaving_tap];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !flag_valid[0]) begin
