@@ -19,7 +19,22 @@ module csi_reset_sync (
     end
   end
 
-  // Shift mode takes the reset pin around the synchronizer
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // Shift mode takes the reset pin around the synchronizer. The bypass is built from kit cells
+  // so that synthesis cannot fold the pin into a gate that still depends on it when scan_mode
+  // is held low, which would leave a functional path from the raw reset to every register.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
