@@ -12,6 +12,10 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # Place and route: the flow's steps run laypnr in place of openroad
 PNR_EXE = $(LAYPNR)
 
+# Clock tree options of laypnr: skew within 30 ps, so that the registers on port paths stay near
+# the mean arrival, and clock-pin slew under 60 ps, aimed at 4/5 of it
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 60
+
 # Equivalence of the flow's last netlist with the RTL:
 # tools/equivalence.sh RTL_LIST SYNTH_NETLIST PLACED_NETLIST STAGES WORK_DIR
 EQUIVALENCE = tools/equivalence.sh
