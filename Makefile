@@ -4,7 +4,7 @@ DESIGN     = csi
 TOP        = csi_top
 BUILD      = build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 OPENROAD  ?= openroad
 
 include tools/tools.mk
@@ -15,7 +15,7 @@ FLOW_SDC  = constraints/csi_flow.sdc
 
 RESULTS = $(BUILD)/results
 SYNTH_NETLIST = $(BUILD)/synth/$(TOP).v
-PLACED_DEF = $(RESULTS)/3_3_place_gp.def
+PLACED_DEF = $(RESULTS)/3_place.def
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin,
 # and only the rising-edge scan flops are wanted.
@@ -29,10 +29,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OBJECTS_DIR=$(BUILD)/objects \
     NUM_CORES=$(NUM_CORES) \
     OPENROAD_EXE=$(PNR_EXE) \
+    CTS_ARGS='$(PNR_CTS_ARGS)' \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*' \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad equivalence early picture ci-flow clean-flow
+.PHONY: all synth floorplan place cts grt route finish gds check-floorplan check-floorplan-bad equivalence early picture pictures signoff ci-flow clean-flow
 
 all: place
 
@@ -57,7 +58,12 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cp -p $< $@
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
-$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc
+# The layout settings and the floorplan and placement scripts redo the layout from its start too
+LAYOUT_SETTINGS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl \
+    flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl flow/netlist_query.tcl flow/scan_stitch.tcl \
+    flow/scan_enable_tree.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_report.tcl
+
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc $(LAYOUT_SETTINGS)
 	mkdir -p $(RESULTS)
 	cp $(FLOW_SDC) $@
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
@@ -66,9 +72,36 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) floorplan
 
-# Through global placement, with scan stitched
+# Through global placement, with scan stitched, then repaired and legalized
 place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	$(FLOW) $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+
+# Clock tree, routing, fill, extraction and GDS. A changed hook script removes its stage's
+# database, so that the flow restarts there.
+$(RESULTS)/cts.scripts: flow/cts_sram_clocks.tcl flow/cts_repair.tcl tools/tools.mk
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
+	touch $@
+
+$(RESULTS)/route.scripts: $(wildcard flow/route_*.tcl)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_1_grt.odb
+	touch $@
+
+cts: place $(RESULTS)/cts.scripts
+	$(FLOW) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+
+grt: cts $(RESULTS)/route.scripts
+	$(FLOW) $(RESULTS)/5_1_grt.odb
+
+route: grt
+	$(FLOW) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+
+finish: route
+	$(FLOW) $(BUILD)/logs/6_report.log
+
+gds: finish
+	$(FLOW) $(RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -82,15 +115,35 @@ check-floorplan-bad:
 
 # Equivalence of the placed netlist with the RTL
 equivalence:
-	$(EQUIVALENCE) $(RTL_LIST) $(SYNTH_NETLIST) $(RESULTS)/3_3_place_gp.v $(BUILD)/synth/stages $(BUILD)/equivalence
+	$(EQUIVALENCE) $(RTL_LIST) $(SYNTH_NETLIST) $(RESULTS)/3_place.v $(BUILD)/synth/stages $(BUILD)/equivalence
 
 # Constraints and taps on the placed design
 early:
 	signoff run signoff/csi.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
-# Layout picture of the placed design
+# Layout picture of the placed design, and one of each later stage that has been run
 picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) PICTURE=$(BUILD)/reports/placed.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+
+pictures: picture
+	for stage in 4_cts 5_1_grt 6_final; do \
+	    view=$$(test $$stage = 6_final && echo routing || echo placement); \
+	    test ! -f $(RESULTS)/$$stage.def || QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/$$stage.def PICTURE=$(BUILD)/reports/$$stage.png VIEW=$$view \
+	        $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/reports/$$stage.picture.log 2>&1 || exit 1; \
+	done
+
+# Sign-off: the whole build from a clean tree to GDS, the sign-off command, and the project's own
+# checks. Every part runs, and the target fails if any of them fails.
+PROJECT_CHECKS = check-scan check-reset check-util check-clock-tree
+SIGNOFF_JOBS  ?= 4
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds pictures
+	status=0; \
+	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # The flow part of CI
 ci-flow:
@@ -120,3 +173,33 @@ lanes8:
 
 # What CI runs
 ci: model-test cases-check function lanes8 ci-flow
+
+# Own checks of what the sign-off command does not measure, on the final layout, each with its
+# planted faults
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_V   = $(RESULTS)/6_final.v
+
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-util check-util-bad check-clock-tree
+
+check-scan:
+	POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/scan_shift_sim.sh $(FINAL_ODB) $(BUILD)/scan_shift
+
+check-scan-bad:
+	tests/cases/scan_faults/run.sh $(FINAL_V) $(BUILD)/scan_faults
+
+check-reset:
+	POPPY=$(POPPY) tools/reset_sim.sh $(SYNTH_NETLIST) $(BUILD)/reset_synth
+	POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/reset_sim.sh $(FINAL_ODB) $(BUILD)/reset_final
+
+check-reset-bad:
+	tests/cases/reset_faults/run.sh $(BUILD)/reset_faults $(SYNTH_NETLIST) $(FINAL_V)
+
+check-util:
+	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_util.tcl
+
+check-util-bad:
+	OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(FINAL_DEF) $(BUILD)/util_faults
+
+check-clock-tree:
+	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl

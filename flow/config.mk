@@ -12,31 +12,42 @@ export SDC_FILE            = constraints/csi_flow.sdc
 export ASAP7_USE_VT        = RVT LVT SLVT
 export CORNER              = WC
 
+# Corners
+# Every layout step times both corners. The SRAMs have one typical view, which serves both.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # SRAMs
 CSI_SRAMS = fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach sram,$(CSI_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(CSI_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
 # Floorplan
-# The SRAM row is 12 x 16.72 (256x128) + 8.36 (256x32 pair, stacked) + 33.25 (64x256) = 242.25 um wide.
-# Seven pin channels of 3 um bring it to 263.25 um, two end columns of 20 um to 303.25 um, and the
-# core margins of 1.08 um on each side to 305.41 um, rounded up to whole sites (0.054 um): 305.424 um.
-# The height is the base outline's 128 um until the RTL is frozen: a 7.68 um strip (6%) on the north
-# side, the 84 um row under it and a logic band of about 35 um along the south side.
-export CSI_DIE_WIDTH     = 305.424
-export CSI_DIE_HEIGHT    = 128.0
+# Both outlines are sized from the first placement of the full netlist at 305.424 x 128 um: 11,244 um2
+# of cells with scan flops, the scan_en tree and taps. We add 15% for the clock tree, hold buffers
+# (about five on each SRAM input) and timing repair, which gives 12,930 um2. The SRAMs take
+# 19,112 um2. The reduced outline at 56% then needs 42,200 um2 of core, and at 2.5:1 with 1.08 um
+# margins that is a die of 338.85 x 135.54 um in the base (494 rows, 6235 sites). The base comes to
+# 50.1% and its placement to 43.6%; the reduced outline, 127.41 um tall, to 56.1%.
+# The SRAM row is 12 x 16.72 (256x128) + 8.36 (256x32 pair, stacked) + 33.25 (64x256) = 242.25 um
+# wide, with seven pin channels of 3 um 263.25 um. The rest of the core width, 73.44 um, goes to the
+# two end columns. The strip (6%) is 8.13 um, so the row spans 43.4 to 127.4 um and the logic band
+# under it is about 41 um tall.
+export CSI_DIE_WIDTH     = 338.85
+export CSI_DIE_HEIGHT    = 135.54
 export CSI_CORE_MARGIN   = 1.08
 export CSI_STRIP_PERCENT = 6
 export CSI_PIN_CHANNEL   = 3.0
-export CSI_END_COLUMN    = 20.0
+export CSI_END_COLUMN    = 36.72
 export CSI_MACRO_HALO    = 1.0
 export DIE_AREA  = 0 0 $(CSI_DIE_WIDTH) $(CSI_DIE_HEIGHT)
 export CORE_AREA = $(CSI_CORE_MARGIN) $(CSI_CORE_MARGIN) \
                    $(shell echo "$(CSI_DIE_WIDTH) - $(CSI_CORE_MARGIN)" | bc) \
                    $(shell echo "$(CSI_DIE_HEIGHT) - $(CSI_CORE_MARGIN)" | bc)
 
-# Checked after placement: the reduced outline's 56% bounds the base until both outlines are fixed
-export CSI_UTILIZATION_LIMIT = 56
+# The reduced outline's 56% is 50% of the base outline's free core
+export CSI_UTILIZATION_LIMIT = 50
 
 # Pins are placed by script on their edges, in a fixed order, so the flow's own pin placement is skipped.
 export FOOTPRINT_TCL       = flow/pins.tcl
@@ -56,8 +67,8 @@ export POST_PDN_TCL          = flow/pdn_check.tcl
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 
 # Placement
-# Logic regions are planned at about 65% and checked at 70%.
-export PLACE_DENSITY                 = 0.68
+# Logic regions are checked at 70%.
+export PLACE_DENSITY                 = 0.65
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
@@ -65,7 +76,26 @@ export POST_GLOBAL_PLACE_TCL         = flow/global_place_report.tcl
 export CSI_SCAN_CHAINS_CORE          = 16
 export CSI_SCAN_CHAINS_CFG           = 1
 
+# Placement repair: the stock step fixes slew and load, the hook repairs setup, and detailed
+# placement legalizes after it.
+export POST_RESIZE_TCL       = flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
+
+# Clock tree
+# The SRAM clock pins come off clk_core before the tree, and after it each gets a buffer of its
+# own at the level of the nearest leaf. Timing repair runs in our own hook, after the constraints
+# are read again with the tree built. The tree's bounds on skew and clock-pin slew are the layout
+# tool's own options, set with the tools.
+export PRE_CTS_TCL            = flow/cts_sram_clocks.tcl
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CSI_FLOW_SDC           = constraints/csi_flow.sdc
+
+# Hold repair keeps 15 ps over each check, the SRAM inputs' 50 ps included
+export HOLD_SLACK_MARGIN = 15
+
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl

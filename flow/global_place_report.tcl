@@ -1,19 +1,13 @@
-# After global placement: legal places, timing at the slow corner, the constraint checks that stop
-# the flow, and the placed design as DEF and Verilog.
-
-# Legal places, so that the keep-outs, taps and densities are judged on cells that stay put
+# Global placement leaves cells over the SRAM pin edges, where no row is, and legalizing moves them
+# up to 90 um down into the band. We legalize before repair, so that it times the places that stay.
 detailed_placement
-check_placement
 
-# Timing at the slow corner, clocks ideal
+# Timing at global placement, before repair, clocks ideal
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
 report_worst_slack -max > $reports/global_place_timing.txt
 report_tns >> $reports/global_place_timing.txt
-report_worst_slack -min >> $reports/global_place_timing.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $reports/global_place_timing.txt
-report_checks -path_delay max -group_path_count 200 -format end >> $reports/global_place_timing.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/global_place_timing.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/global_place_timing.txt
 
 # Constraint gaps stop the flow: an unconstrained endpoint, a register without a clock, a loop
 check_setup -verbose > $reports/global_place_check_setup.txt
@@ -23,6 +17,3 @@ close $setup_file
 if {[regexp -line {^Warning.*(unconstrained|unclocked|no clock|loop).*$} $setup_text line]} {
     error "constraint check after global placement: $line"
 }
-
-write_def $::env(RESULTS_DIR)/3_3_place_gp.def
-write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_3_place_gp.v

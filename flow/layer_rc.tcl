@@ -2,3 +2,6 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock wires run on M5 and above, whose resistance is far below the platform's clock estimate
+set_wire_rc -clock -layer M5

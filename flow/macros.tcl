@@ -67,7 +67,10 @@ foreach column $columns {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         }
         $inst setPlacementStatus LOCKED
-        set top [ord::dbu_to_microns [[$inst getBBox] yMin]]
+
+        # A stacked pair keeps a halo apart: the lower macro's first read pin lies 48 nm under its
+        # top edge, too close to the upper one's obstruction for a wire.
+        set top [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $::env(CSI_MACRO_HALO)}]
         lappend placed $inst
     }
     set x [expr {$x + $width + ($facing_east ? $channel : 0.0)}]

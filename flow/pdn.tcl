@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east-west, so the M5 straps carry the stacked vias up to M8. At the default
-# pitch their V6 cuts break the spacing rule.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# pitch their V6 cuts break the spacing rule. A stack under a whole 1.6 um M8 strap leaves M6 pads
+# 1.6 um tall (the deck allows 640 nm) and M7 pads no wider than their cuts, so seven rows of
+# cuts are the most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 # The same holds for the V8 cuts between M8 and M9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -40,4 +42,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7

@@ -18,18 +18,21 @@ proc bus {name width} {
     return $bits
 }
 
-# Spreads the ports evenly from one end of a stretch of edge to the other.
+# Spreads the ports evenly from one end of a stretch of edge to the other. A pin's location is its
+# centre, so each pin stands half its length inside the die, with its outer end on the edge.
 proc place_row {ports edge from to die_width die_height} {
     set count [llength $ports]
     set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+    set length 0.192
+    set inside [expr {$length / 2.0}]
     set index 0
     foreach port $ports {
         set along [expr {$from + $index * $step}]
         switch $edge {
-            west  { place_pin -pin_name $port -layer M4 -location [list 0 [snap $along 0.012 0.048]] }
-            east  { place_pin -pin_name $port -layer M4 -location [list $die_width [snap $along 0.012 0.048]] }
-            north { place_pin -pin_name $port -layer M5 -location [list [snap $along 0.012 0.048] $die_height] }
-            south { place_pin -pin_name $port -layer M5 -location [list [snap $along 0.012 0.048] 0] }
+            west  { place_pin -pin_name $port -layer M4 -pin_size [list $length 0.024] -location [list $inside [snap $along 0.012 0.048]] }
+            east  { place_pin -pin_name $port -layer M4 -pin_size [list $length 0.024] -location [list [expr {$die_width - $inside}] [snap $along 0.012 0.048]] }
+            north { place_pin -pin_name $port -layer M5 -pin_size [list 0.024 $length] -location [list [snap $along 0.012 0.048] [expr {$die_height - $inside}]] }
+            south { place_pin -pin_name $port -layer M5 -pin_size [list 0.024 $length] -location [list [snap $along 0.012 0.048] $inside] }
         }
         incr index
     }

@@ -12,9 +12,11 @@ proc split_by_place {items most} {
 }
 
 # scan_en buffer tree
-# Leaves drive up to 32 SE pins each, and each higher level up to 16 buffers of the one below, built
-# over the sinks as the first global placement left them. The tree is kept from later buffering and
-# removal, which would otherwise rebuild it as a deep chain on the timed path from the port.
+# Leaves drive up to 32 SE pins each, and each higher level up to 6 buffers of the one below, built
+# over the sinks as the first global placement left them. The leaves and their nets are kept from
+# later buffering and removal, which would otherwise rebuild them as a deep chain on the timed path
+# from the port. The upper nets stay open to slew repair: kept as built, the two top buffers
+# drove 330 ps over their half of the die, and with 16 loads a BUFx8 reached 650 ps.
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -28,7 +30,7 @@ proc loads_of {net} {
 set root [[$block findBTerm scan_en] getNet]
 set loads [loads_of $root]
 set sinks [lmap iterm $loads {concat [[$iterm getInst] getLocation] [list $iterm]}]
-set tree {}
+set leaves {}
 set level 0
 set most 32
 set buffer_cell BUFx4f_ASAP7_75t_R
@@ -49,7 +51,9 @@ while {[llength $sinks] > $most} {
             incr y $sink_y
         }
         [$buffer findITerm Y] connect $net
-        lappend tree $buffer $net
+        if {$level == 0} {
+            lappend leaves $buffer $net
+        }
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
         lappend parents [concat [$buffer getLocation] [list [$buffer findITerm A]]]
@@ -57,13 +61,13 @@ while {[llength $sinks] > $most} {
     }
     puts "scan: scan_en level $level, [llength $parents] buffers of $buffer_cell"
     set sinks $parents
-    set most 16
-    set buffer_cell BUFx8_ASAP7_75t_R
+    set most 6
+    set buffer_cell BUFx12f_ASAP7_75t_R
     incr level
 }
 foreach sink $sinks {
     [lindex $sink 2] connect $root
 }
-foreach object $tree {
+foreach object $leaves {
     $object setDoNotTouch 1
 }

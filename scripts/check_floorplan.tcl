@@ -261,6 +261,10 @@ foreach bterm [$block getBTerms] {
             if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
                 set good 0
             }
+            # The router and sign-off take a pin that sticks out of the die as off the die
+            if {[$shape xMin] < [$die xMin] || [$shape yMin] < [$die yMin] || [$shape xMax] > [$die xMax] || [$shape yMax] > [$die yMax]} {
+                set good 0
+            }
         }
     }
     if {!$good} {
@@ -268,7 +272,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict pin_sides [expr {![llength $pin_faults]}] \
-    [expr {[llength $pin_faults] ? [some $pin_faults] : "est_* west, rpt_* east, cfg_* and scan_* north over the end columns, clocks and resets south at the middle, none in the strip"}]
+    [expr {[llength $pin_faults] ? [some $pin_faults] : "est_* west, rpt_* east, cfg_* and scan_* north over the end columns, clocks and resets south at the middle, none in the strip, all inside the die"}]
 
 # Routing and supply layers
 set layer_faults {}

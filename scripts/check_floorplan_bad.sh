@@ -1,7 +1,7 @@
 #!/bin/bash
 # The floorplan check on a placed DEF with planted faults (tests/cases/floorplan): it must fail on each.
 set -euo pipefail
-placed=${1:-build/csi/results/3_3_place_gp.def}
+placed=${1:-build/csi/results/3_place.def}
 work=${2:-build/csi/check_floorplan_bad}
 mkdir -p "$work"
 python3 tests/cases/floorplan/faults.py "$placed" "$work/faulty.def"

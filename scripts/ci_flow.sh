@@ -5,7 +5,7 @@
 # nothing, the floorplan and scan targets, equivalence and the early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-export NUM_CORES=${NUM_CORES:-4}
+export NUM_CORES=${NUM_CORES:-8}
 build=build/csi
 failed=()
 

@@ -1,4 +1,4 @@
-# Picture of a placed or routed DEF: DEF_FILE=... PICTURE=... openroad -exit scripts/layout_picture.tcl
+# Picture of a placed or routed DEF: DEF_FILE=... PICTURE=... [VIEW=routing] openroad -exit scripts/layout_picture.tcl
 set def_file $::env(DEF_FILE)
 set picture $::env(PICTURE)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -11,10 +11,22 @@ foreach sram {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
 }
 read_def $def_file
 
-# Macros and the placement density, without the grid and pins, which would hide them
-set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend hidden -display_option [list Layers/$layer false]
+# Placed: macros and the placement density, without the grid and pins, which would hide them.
+# Routed (VIEW=routing): the signal layers, without the M8 and M9 supply straps over them.
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "placement"}]
+# A routed picture at full width comes to over half a megabyte, so it is drawn smaller
+set width 900
+if {$view eq "routing"} {
+    set hidden_layers {M1 M8 M9 V7 V8}
+    set width 500
+} else {
+    set hidden_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
 }
-lappend hidden -display_option {{Heat Maps/Placement Density} true}
-save_image -width 900 {*}$hidden $picture
+set options {}
+foreach layer $hidden_layers {
+    lappend options -display_option [list Layers/$layer false]
+}
+if {$view ne "routing"} {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $width {*}$options $picture

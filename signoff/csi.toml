@@ -1,10 +1,11 @@
 include = "signoff/csi.limits.toml"
 design = "design.json"
 
-# Layout views. The DEF is the placed one until the flow reaches routing, and gds joins it then.
+# Layout views, written from the final database by the flow
 [files]
 synth = "build/csi/synth/csi_top.v"
-def = "build/csi/results/3_3_place_gp.def"
+def = "build/csi/results/6_final.def"
+gds = "build/csi/results/6_final.gds"
 
 # Modes
 [[mode]]

@@ -26,13 +26,20 @@ def replace(name, x=None, y=None, orient=None):
     text = text[:found.start()] + line + text[found.end():]
 
 
+# A height 2 um under the die's top edge lies in the strip for either outline
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", text, re.M)
+if not die:
+    sys.exit("the DEF has no DIEAREA")
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.M).group(1))
+in_strip = str(int(die.group(4)) - 2 * units)
+
 c4 = component(r"u_chan_buf.gen_bank\[4\].u_sram.u_macro")[1]
 replace(r"u_chan_buf.gen_bank\[3\].u_sram.u_macro", orient="N")
 replace(r"u_chan_buf.gen_bank\[5\].u_sram.u_macro", x=c4.group(2), y=c4.group(3))
-replace("scan_en_0_0_buffer", y="124000")
+replace("scan_en_0_0_buffer", y=in_strip)
 
 pin = re.compile(r"(    - est_valid \+ NET est_valid .*?\+ FIXED \( )(-?\d+) (-?\d+)( \))", re.S)
-text, count = pin.subn(lambda m: f"{m.group(1)}{m.group(2)} 124000{m.group(4)}", text, count=1)
+text, count = pin.subn(lambda m: f"{m.group(1)}{m.group(2)} {in_strip}{m.group(4)}", text, count=1)
 if not count:
     sys.exit("est_valid is not in the DEF")
 
