@@ -185,8 +185,9 @@ FINAL_V   = $(RESULTS)/6_final.v
 check-scan:
 	POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/scan_shift_sim.sh $(FINAL_ODB) $(BUILD)/scan_shift
 
+# The planted faults start from the placed netlist, where each clock gate still drives its flops
 check-scan-bad:
-	tests/cases/scan_faults/run.sh $(FINAL_V) $(BUILD)/scan_faults
+	tests/cases/scan_faults/run.sh $(RESULTS)/3_place.v $(BUILD)/scan_faults
 
 check-reset:
 	POPPY=$(POPPY) tools/reset_sim.sh $(SYNTH_NETLIST) $(BUILD)/reset_synth
@@ -198,8 +199,9 @@ check-reset-bad:
 check-util:
 	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_util.tcl
 
+# One of the planted faults is a layout without a clock tree, so they start from the placed DEF
 check-util-bad:
-	OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(FINAL_DEF) $(BUILD)/util_faults
+	OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(RESULTS)/3_place.def $(BUILD)/util_faults
 
 check-clock-tree:
 	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl

@@ -457,6 +457,36 @@ channel buffer and the coefficient buffer, with the DFT generator and the
 delay-selector gather at their centre. Register port and scan pins are on the
 north edge, clocks and resets near the middle of the south edge.
 
-The outline is fixed at RTL freeze from the cell area of a trial run through
-scan, clock tree and hold repair: the reduced outline at 56% utilization and
-the base 6% taller, about 48%.
+Outlines
+~~~~~~~~
+
+Both outlines were fixed at RTL freeze from the cell area of a full run through
+scan insertion, clock tree and hold repair, not from the synthesized area. That
+run (the sixth layout run, at a trial base outline of 338.85 x 135.54 um) ended
+with 12,226 um2 of standard cells and taps, fill and decap aside, 8.7% more than
+its first placement. Utilization is that area over the core area outside the
+SRAMs, which take 19,112 um2.
+
+============================== ================= =================
+figure                         base              reduced
+============================== ================= =================
+die (um)                       333.936 x 133.65  333.936 x 125.63
+core margin                    1.08 um           1.08 um
+core outside the SRAMs (um2)   24,513            21,853
+utilization at 12,226 um2      49.9%             55.9%
+============================== ================= =================
+
+The reduced outline at 56% needs 12,226 / 0.56 + 19,112 = 40,944 um2 of core.
+With the base 2.5 times as wide as tall and the reduced outline 0.94 of its
+height, (2.5 H - 2.16) (0.94 H - 2.16) = 40,944 gives H = 133.58 um, which the
+row grid (0.27 um) and the site grid (0.054 um) round to 495 rows and 6,184
+sites. The base comes to 49.9% rather than the plan's 48% because the SRAMs
+take a fixed 19,112 um2, so the strip is a larger share of the free core than
+of the die.
+
+The SRAM row is 242.25 um wide (ten and two 256x128 macros of 16.72 um, the
+stacked 256x32 pair of 8.36 um and the 33.25 um 64x256), and 263.25 um with its
+seven pin channels of 3 um. The rest of the core width, 68.53 um, gives two end
+columns of about 34 um. The strip is 8.02 um, so the row spans 41.6 to 125.6 um
+and the logic band under it is about 40 um tall. The floorplan check holds
+every logic region to 70% density.

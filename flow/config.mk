@@ -24,22 +24,24 @@ export ADDITIONAL_LEFS = $(foreach sram,$(CSI_SRAMS),$(PLATFORM_DIR)/lef/$(sram)
 export ADDITIONAL_LIBS = $(foreach sram,$(CSI_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
 # Floorplan
-# Both outlines are sized from the first placement of the full netlist at 305.424 x 128 um: 11,244 um2
-# of cells with scan flops, the scan_en tree and taps. We add 15% for the clock tree, hold buffers
-# (about five on each SRAM input) and timing repair, which gives 12,930 um2. The SRAMs take
-# 19,112 um2. The reduced outline at 56% then needs 42,200 um2 of core, and at 2.5:1 with 1.08 um
-# margins that is a die of 338.85 x 135.54 um in the base (494 rows, 6235 sites). The base comes to
-# 50.1% and its placement to 43.6%; the reduced outline, 127.41 um tall, to 56.1%.
+# The outlines were fixed at RTL freeze from the cell area of a full run through scan, clock tree and
+# hold repair (run 6 at a trial outline of 338.85 x 135.54 um): 12,226 um2 of cells and taps without
+# fill, 8.7% over its first placement. The SRAMs take 19,112 um2. The reduced outline at 56% then
+# needs 12,226 / 0.56 + 19,112 = 40,944 um2 of core. With the base 2.5 times as wide as tall, the
+# reduced outline 0.94 of its height and 1.08 um core margins, (2.5 H - 2.16) (0.94 H - 2.16) =
+# 40,944 gives H = 133.58 um. On the row and site grid the base die is 333.936 x 133.65 um
+# (495 rows, 6184 sites) and the reduced die 333.936 x 125.63 um. That puts the reduced outline at
+# 55.9% and the base at 49.9%.
 # The SRAM row is 12 x 16.72 (256x128) + 8.36 (256x32 pair, stacked) + 33.25 (64x256) = 242.25 um
-# wide, with seven pin channels of 3 um 263.25 um. The rest of the core width, 73.44 um, goes to the
-# two end columns. The strip (6%) is 8.13 um, so the row spans 43.4 to 127.4 um and the logic band
-# under it is about 41 um tall.
-export CSI_DIE_WIDTH     = 338.85
-export CSI_DIE_HEIGHT    = 135.54
+# wide, with seven pin channels of 3 um 263.25 um. The rest of the core width, 68.53 um, goes to the
+# two end columns. The strip (6%) is 8.02 um, so the row spans 41.6 to 125.6 um and the logic band
+# under it is about 40 um tall.
+export CSI_DIE_WIDTH     = 333.936
+export CSI_DIE_HEIGHT    = 133.65
 export CSI_CORE_MARGIN   = 1.08
 export CSI_STRIP_PERCENT = 6
 export CSI_PIN_CHANNEL   = 3.0
-export CSI_END_COLUMN    = 36.72
+export CSI_END_COLUMN    = 34.236
 export CSI_MACRO_HALO    = 1.0
 export DIE_AREA  = 0 0 $(CSI_DIE_WIDTH) $(CSI_DIE_HEIGHT)
 export CORE_AREA = $(CSI_CORE_MARGIN) $(CSI_CORE_MARGIN) \

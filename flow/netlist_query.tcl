@@ -69,6 +69,11 @@ proc flop_behind {iterm} {
 
 # A synchronizer's first stage: a flop whose data comes straight from a flop of another clock
 proc synchronizer_first_stage {inst} {
+    # The synchronizer wrapper's first stage sits behind its synchronous-reset gate, so it is known
+    # by its name as well as by the flop of another clock in front of it.
+    if {[string match {*_sync.stage1*} [$inst getName]]} {
+        return 1
+    }
     set source [flop_behind [$inst findITerm D]]
     if {$source eq "NULL" || [$source findITerm CLK] eq "NULL"} {
         return 0
