@@ -12,11 +12,13 @@ proc split_by_place {items most} {
 }
 
 # scan_en buffer tree
-# Leaves drive up to 32 SE pins each, and each higher level up to 6 buffers of the one below, built
+# Leaves drive up to 16 SE pins each, and each higher level up to 6 buffers of the one below, built
 # over the sinks as the first global placement left them. The leaves and their nets are kept from
 # later buffering and removal, which would otherwise rebuild them as a deep chain on the timed path
 # from the port. The upper nets stay open to slew repair: kept as built, the two top buffers
-# drove 330 ps over their half of the die, and with 16 loads a BUFx8 reached 650 ps.
+# drove 330 ps over their half of the die, and with 16 loads a BUFx8 reached 650 ps. With 32 pins a
+# leaf, one leaf whose flops placement had spread reached 383 ps at its far SE pin (limit 320), and
+# 321 ps with 16 pins on BUFx4f, so the leaves are BUFx6f.
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -32,8 +34,8 @@ set loads [loads_of $root]
 set sinks [lmap iterm $loads {concat [[$iterm getInst] getLocation] [list $iterm]}]
 set leaves {}
 set level 0
-set most 32
-set buffer_cell BUFx4f_ASAP7_75t_R
+set most 16
+set buffer_cell BUFx6f_ASAP7_75t_R
 while {[llength $sinks] > $most} {
     set parents {}
     set group_index 0
