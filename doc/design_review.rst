@@ -69,7 +69,8 @@ Findings
      - Registers behind clock gates never see the reset.
      - medium
      - The clock-gate wrapper ORs the reset into the enable.
-     - four-state reset simulation of the netlist
+     - four-state reset simulation of the synthesized and final netlists,
+       and sign-off's gate simulation from random starts
    * - DR-8
      - A clk_cfg reset clears the held fields while the core samples them.
      - medium
@@ -87,21 +88,26 @@ Findings
      - high
      - Two logic end columns, 3 um pin channels, lanes spread over about
        160 um of band.
-     - floorplan check in CI: density per region at most 70%, and the
-       global-route overflow map
+     - floorplan check in CI: density per region at most 70% (about 52 to
+       57% at the frozen outline), and global routing with every overflowed
+       edge still holding free tracks
    * - DR-11
      - The lane budget was below its own arithmetic.
      - medium
      - Lanes budgeted at 3,500 to 4,000 cells; LANES chosen from the first
        synthesis, with the latency goal taken per lane.
-     - first synthesis at LANES = 8 and 4 (run record)
+     - first synthesis at LANES = 8 and 4 (run record of the first
+       synthesis): 82,383 and 65,294 cells, so LANES = 4; the 8-lane workload
+       run (7,234 cycles) stays in CI
    * - DR-12
      - Outlines fixed from the synthesized area overflow after scan and
        repair.
      - medium
      - Outlines fixed at RTL freeze from a trial run through scan, clock tree
        and hold repair.
-     - trial run at freeze with the utilization script
+     - the outlines were fixed from a full run through scan, clock tree and
+       hold repair (12,226 um2, 8.7% over its first placement); the
+       utilization script measures every final layout
    * - SR-1
      - With the encoder stalled for 2,500 cycles, the next report's delay
        selection overwrote the window start and delays of the report being

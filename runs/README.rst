@@ -6,10 +6,37 @@ corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
 specification's uncertainty unless the record says otherwise. Each record
 holds the reports' lines, the diagnosis and what followed.
 
-=================== ========== ================== ========== ========== ====== ======== ===== ===========
-run                 commit     stage reached      WNS (ps)   TNS (ns)   hold   overflow DRC   cell area
-=================== ========== ================== ========== ========== ====== ======== ===== ===========
-first_synthesis     33ac2f5    synthesis, 8 and   -12 / -15  --         --     --       --    30,663 /
-                               4 lanes            (estimate)                                  28,376 um2
-                                                                                              (with SRAMs)
-=================== ========== ================== ========== ========== ====== ======== ===== ===========
+=================== ========== ================== ========== ========== ======= ======== ===== ===========
+run                 commit     stage reached      WNS (ps)   TNS (ns)   hold    overflow DRC   cell area
+                                                                        (ps)                   (um2)
+=================== ========== ================== ========== ========== ======= ======== ===== ===========
+first_synthesis     33ac2f5    synthesis, 8 and   -12 / -15  --         --      --       --    30,663 /
+                               4 lanes            (estimate)                                  28,376 with
+                                                                                              SRAMs
+trial placement     7b1410c    global placement,  -407       -83.0      --      --       --    11,244
+                               305 x 128 um       (no repair)
+place3              7a0526c    placement,         +38.6      0          -91.8   --       --    11,371
+                               339 x 136 um                             (ideal)
+run 5 (so_full)     7a0526c    GDS, whole         +25.7      0          +12.9   all free 282   11,993
+                               sign-off
+run 6               7a0526c    GDS, sign-off      +36.1      0          +10.8   all free 0     12,140
+                               less function
+freeze run 2        323824a    GDS, whole         +45.3      0          +8.0    all free 0     11,907
+                               sign-off
+freeze run 3        see record GDS, whole         +21.4      0          +10.0   all free 0     12,044
+                               sign-off
+freeze run 4        d94dc77    GDS, whole         +33.4      0          +13.5   all free 0     11,994
+                               sign-off: PASS
+=================== ========== ================== ========== ========== ======= ======== ===== ===========
+
+Slack is sign-off's own figure from the extracted layout where the stage reached
+GDS (worst over modes and corners for hold), and the flow's where it did not.
+The records:
+
+* ``first_synthesis.rst``: the lane count from the first synthesis
+* ``outline_and_placement.rst``: the outline at the real size and placement repair
+* ``first_route.rst``: clock tree, routing and the first timing sign-off
+* ``gatesim_placed.rst``: gate simulation of the trial netlists
+* ``mutants.rst``: surviving mutants and the tests added for them
+* ``freeze_signoff.rst``: the whole sign-off runs at the frozen outline
+* ``signoff.csv``: the sign-off command's record of the last whole run

@@ -59,3 +59,43 @@ passed all three. The drop is at the buffer of X1's clock pin, in the corner
 under PROJ beside the X1 and PROJ pin channel, midway between two M8 straps
 21.6 um apart; at the trial outline the same grid had given 1.7%. The M8 and
 M9 straps, which are the supply pins, now stand at a 10.8 um pitch.
+
+Third run
+---------
+
+With leaves of 16 SE pins on BUFx4f and the 10.8 um strap pitch (the flow of
+commit 323824a with those two changes), ir and drc passed (VSS drop now below
+3%) and one SE pin was still 0.7 ps over::
+
+    fail slew/func/SS: 1 pins over; worst u_ctrl.stage[0][11]$_SDFF_PP0_/SE
+         0.3207 ns (at most 0.32)
+
+The leaves became BUFx6f (commit d94dc77). A layout built that way in a scratch
+folder passed ``--only electrical,slack``.
+
+Fourth run (commit d94dc77)
+---------------------------
+
+``SIGNOFF PASS csi: 28 passed``, with frozen, antenna, rebuilt, levels, faults
+and record not applicable (the run wrote runs/signoff.csv). The project's own
+checks passed on the same layout (``make check-util check-clock-tree
+check-scan check-reset check-floorplan``).
+
+============================ ============ =====================================
+figure                       value        note
+============================ ============ =====================================
+setup slack, func, SS        +33.4 ps     shift mode +5.10 ns
+hold slack, worst            +13.5 ps
+clock skew / latency         14.7 / 343 ps sign-off's figures
+clock-pin slew (TT)          27.4 ps      limit 60
+port skew                    7.8 ps
+DRC, router markers          0, 0
+IR drop                      0.85% VDD,   at the 256x32 SRAMs
+                             0.81% VSS
+power (workload)             113.0 mW
+cells (synthesis / placed)   63,946 / 79,577
+cell area                    11,994 um2   48.9% of the base core outside the
+                                          SRAMs, 54.9% of the reduced one
+SLVT                         6.7%         own script
+scan                         17 chains    16 of 861 or 862 flops, 1 of 80
+============================ ============ =====================================
