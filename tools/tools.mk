@@ -19,3 +19,7 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink
 # Equivalence of the flow's last netlist with the RTL:
 # tools/equivalence.sh RTL_LIST SYNTH_NETLIST PLACED_NETLIST STAGES WORK_DIR
 EQUIVALENCE = tools/equivalence.sh
+
+# Gate-level simulations: tools/scan_shift_sim.sh and tools/reset_sim.sh read the simulator and the
+# layout tool from these
+GATE_SIM_ENV = POPPY=$(POPPY) LAYPNR=$(LAYPNR)
