@@ -183,15 +183,15 @@ FINAL_V   = $(RESULTS)/6_final.v
 .PHONY: check-scan check-scan-bad check-reset check-reset-bad check-util check-util-bad check-clock-tree
 
 check-scan:
-	POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/scan_shift_sim.sh $(FINAL_ODB) $(BUILD)/scan_shift
+	$(GATE_SIM_ENV) tools/scan_shift_sim.sh $(FINAL_ODB) $(BUILD)/scan_shift
 
 # The planted faults start from the placed netlist, where each clock gate still drives its flops
 check-scan-bad:
 	tests/cases/scan_faults/run.sh $(RESULTS)/3_place.v $(BUILD)/scan_faults
 
 check-reset:
-	POPPY=$(POPPY) tools/reset_sim.sh $(SYNTH_NETLIST) $(BUILD)/reset_synth
-	POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/reset_sim.sh $(FINAL_ODB) $(BUILD)/reset_final
+	$(GATE_SIM_ENV) tools/reset_sim.sh $(SYNTH_NETLIST) $(BUILD)/reset_synth
+	$(GATE_SIM_ENV) tools/reset_sim.sh $(FINAL_ODB) $(BUILD)/reset_final
 
 check-reset-bad:
 	tests/cases/reset_faults/run.sh $(BUILD)/reset_faults $(SYNTH_NETLIST) $(FINAL_V)
