@@ -447,46 +447,55 @@ Floorplan
 ---------
 
 The die is a rectangle about 2.5 times as wide as tall. The 15 SRAMs stand in
-one row along the north side, directly under a strip of 6% of the height that
-holds no cells, because the reduced revision gives that strip up. Logic fills a
-band along the south side, a column at each end of the row, and the space under
-the projection buffer. Estimates enter on the west edge and reports leave on the
-east, so capture and the register bridge sit in the west column, and the
-sequencer in the east. The lanes spread along the band under the east end of the
-channel buffer and the coefficient buffer, with the DFT generator and the
-delay-selector gather at their centre. Register port and scan pins are on the
-north edge, clocks and resets near the middle of the south edge.
+one row along the north side. Above them lie a strip of 6% of the height, which
+the reduced revision gives up, and under the strip a band as tall as the core
+margin, which becomes the reduced outline's own north margin. Neither holds an
+SRAM, row, tap or supply strap, so the reduced outline has the same margins as
+the base on every edge and only the north pins' wires cross the strip. Logic
+fills a band along the south side, a column at each end of the row, and the
+space under the projection buffer. Estimates enter on the west edge and reports
+leave on the east, so capture and the register bridge sit in the west column,
+and the sequencer in the east. The lanes spread along the band under the east
+end of the channel buffer and the coefficient buffer, with the DFT generator and
+the delay-selector gather at their centre. Register port and scan pins are on
+the north edge, clocks and resets near the middle of the south edge.
 
 Outlines
 ~~~~~~~~
 
-Both outlines were fixed at RTL freeze from the cell area of a full run through
-scan insertion, clock tree and hold repair, not from the synthesized area. That
-run (the sixth layout run, at a trial base outline of 338.85 x 135.54 um) ended
-with 12,226 um2 of standard cells and taps, fill and decap aside, 8.7% more than
-its first placement. Utilization is that area over the core area outside the
-SRAMs, which take 19,112 um2.
+Both outlines are fixed from the cell area of the signed-off base, not from
+the synthesized area, because scan flops, hold buffers and the clock tree add
+about a quarter. The base that first passed sign-off (fourth sign-off run, at
+333.936 x 133.65 um) had 12,079 um2 of standard cells and taps, fill and decap
+aside. Utilization is that area over the outline's core (the die less a 1.08 um
+margin on each edge) outside the SRAMs, which take 19,112 um2.
 
 ============================== ================= =================
 figure                         base              reduced
 ============================== ================= =================
-die (um)                       333.936 x 133.65  333.936 x 125.63
-core margin                    1.08 um           1.08 um
-core outside the SRAMs (um2)   24,513            21,853
-utilization at 12,226 um2      49.9%             55.9%
+die (um)                       333.288 x 133.0   333.288 x 125.02
+outline's core (um)            331.128 x 130.84  331.128 x 122.86
+core outside the SRAMs (um2)   24,213            21,570
+utilization at 12,079 um2      49.9%             56.0%
 ============================== ================= =================
 
-The reduced outline at 56% needs 12,226 / 0.56 + 19,112 = 40,944 um2 of core.
+The reduced outline at 56% needs 12,079 / 0.56 + 19,112 = 40,682 um2 of core.
 With the base 2.5 times as wide as tall and the reduced outline 0.94 of its
-height, (2.5 H - 2.16) (0.94 H - 2.16) = 40,944 gives H = 133.58 um, which the
-row grid (0.27 um) and the site grid (0.054 um) round to 495 rows and 6,184
-sites. The base comes to 49.9% rather than the plan's 48% because the SRAMs
-take a fixed 19,112 um2, so the strip is a larger share of the free core than
-of the die.
+height, (2.5 H - 2.16) (0.94 H - 2.16) = 40,682 gives H = 133.16 um. The
+reduced die must be exactly 0.94 of the base's on the 1 nm grid, so H is a
+multiple of 50 nm. We take H = 133.0 um, which puts the reduced core top at
+123.94 um, 10 nm above the last of 455 rows, and the width follows from the
+area on the site grid (2.16 + 6,132 x 0.054 = 333.288 um). The base comes to
+49.9% rather than the plan's 48% because the SRAMs take a fixed 19,112 um2, so
+the strip is a larger share of the free core than of the die.
+
+Rows, taps and the power grid end at the reduced outline's core top in both
+outlines (the flow's core is 1.08 to 123.93 um high), and the SRAMs are placed
+against it. The strip is 7.98 um, so in the base the north margin is 9.06 um.
 
 The SRAM row is 242.25 um wide (ten and two 256x128 macros of 16.72 um, the
-stacked 256x32 pair of 8.36 um and the 33.25 um 64x256), and 263.25 um with its
-seven pin channels of 3 um. The rest of the core width, 68.53 um, gives two end
-columns of about 34 um. The strip is 8.02 um, so the row spans 41.6 to 125.6 um
-and the logic band under it is about 40 um tall. The floorplan check holds
+stacked 256x32 pair of 8.36 um and the 33.25 um 64x256), and 263.30 um with its
+seven pin channels of 3 um. The rest of the core width, 67.82 um, gives two end
+columns of 33.91 um. The row spans 39.9 to 123.9 um and the logic band under it
+is about 38.8 um tall. The floorplan check holds
 every logic region to 70% density.

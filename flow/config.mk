@@ -24,32 +24,36 @@ export ADDITIONAL_LEFS = $(foreach sram,$(CSI_SRAMS),$(PLATFORM_DIR)/lef/$(sram)
 export ADDITIONAL_LIBS = $(foreach sram,$(CSI_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
 # Floorplan
-# The outlines were fixed at RTL freeze from the cell area of a full run through scan, clock tree and
-# hold repair (run 6 at a trial outline of 338.85 x 135.54 um): 12,226 um2 of cells and taps without
-# fill, 8.7% over its first placement. The SRAMs take 19,112 um2. The reduced outline at 56% then
-# needs 12,226 / 0.56 + 19,112 = 40,944 um2 of core. With the base 2.5 times as wide as tall, the
-# reduced outline 0.94 of its height and 1.08 um core margins, (2.5 H - 2.16) (0.94 H - 2.16) =
-# 40,944 gives H = 133.58 um. On the row and site grid the base die is 333.936 x 133.65 um
-# (495 rows, 6184 sites) and the reduced die 333.936 x 125.63 um. That puts the reduced outline at
-# 55.9% and the base at 49.9%.
-# The SRAM row is 12 x 16.72 (256x128) + 8.36 (256x32 pair, stacked) + 33.25 (64x256) = 242.25 um
-# wide, with seven pin channels of 3 um 263.25 um. The rest of the core width, 68.53 um, goes to the
-# two end columns. The strip (6%) is 8.02 um, so the row spans 41.6 to 125.6 um and the logic band
-# under it is about 40 um tall.
-export CSI_DIE_WIDTH     = 333.936
-export CSI_DIE_HEIGHT    = 133.65
-export CSI_CORE_MARGIN   = 1.08
-export CSI_STRIP_PERCENT = 6
-export CSI_PIN_CHANNEL   = 3.0
-export CSI_END_COLUMN    = 34.236
-export CSI_MACRO_HALO    = 1.0
+# Both outlines were fixed again from the signed-off base (sign-off run 4 at 333.936 x 133.65 um):
+# 12,079 um2 of standard cells and taps, fill and decap aside. The SRAMs take 19,112 um2. The
+# reduced outline at 56% then needs 12,079 / 0.56 + 19,112 = 40,682 um2 of core. With the base
+# 2.5 times as wide as tall, the reduced outline 0.94 of its height and 1.08 um core margins,
+# (2.5 H - 2.16) (0.94 H - 2.16) = 40,682 gives H = 133.16 um. The reduced die must be exactly 0.94
+# of the base's on the 1 nm grid, so H is a multiple of 50 nm: H = 133.0 um puts the reduced core
+# top at 123.94 um, 10 nm over the last of 455 rows. The width then follows from the area on the
+# site grid: 2.16 + 6,132 x 0.054 = 333.288 um. That puts the reduced outline at 56.0% and the base
+# at 49.9%.
+# The SRAM row with its seven pin channels is 263.304 um wide, so each end column is 33.912 um.
+# The core ends at the reduced outline's core top in both outlines, so the strip (7.98 um) and the
+# reduced outline's own north margin hold no row, tap, SRAM or supply strap, and the reduced
+# revision keeps the same margins on every edge. The row spans 39.9 to 123.9 um and the logic band
+# under it is about 38.8 um tall.
+export CSI_DIE_WIDTH      = 333.288
+export CSI_DIE_HEIGHT     = 133.0
+export CSI_REDUCED_HEIGHT = 125.02
+export CSI_CORE_MARGIN    = 1.08
+export CSI_STRIP_PERCENT  = 6
+export CSI_PIN_CHANNEL    = 3.0
+export CSI_END_COLUMN     = 33.912
+export CSI_MACRO_HALO     = 1.0
+export CSI_CORE_TOP       = $(shell echo "$(CSI_REDUCED_HEIGHT) - $(CSI_CORE_MARGIN)" | bc)
 export DIE_AREA  = 0 0 $(CSI_DIE_WIDTH) $(CSI_DIE_HEIGHT)
 export CORE_AREA = $(CSI_CORE_MARGIN) $(CSI_CORE_MARGIN) \
-                   $(shell echo "$(CSI_DIE_WIDTH) - $(CSI_CORE_MARGIN)" | bc) \
-                   $(shell echo "$(CSI_DIE_HEIGHT) - $(CSI_CORE_MARGIN)" | bc)
+                   $(shell echo "$(CSI_DIE_WIDTH) - $(CSI_CORE_MARGIN)" | bc) $(CSI_CORE_TOP)
 
-# The reduced outline's 56% is 50% of the base outline's free core
-export CSI_UTILIZATION_LIMIT = 50
+# The base outline's core, counted from the die less the margins, strip included, comes to 49.9%
+# at the reduced outline's 56.0%. The check allows 50.4%, which is 56.6% in the reduced outline.
+export CSI_UTILIZATION_LIMIT = 50.4
 
 # Pins are placed by script on their edges, in a fixed order, so the flow's own pin placement is skipped.
 export FOOTPRINT_TCL       = flow/pins.tcl

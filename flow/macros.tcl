@@ -1,14 +1,19 @@
-# SRAM row along the north side, directly under the reserved strip.
+# SRAM row along the north side, under the reserved strip and the reduced outline's north margin.
 # From west to east: C0..C9, CF0, CF1, X0 over X1, PROJ. Columns stand in pairs whose pin edges face
 # each other across a pin channel, and pairs stand back to back. Every macro is mirrored about x, so
 # its clock, address and control pins face the logic band.
 set block [ord::get_db_block]
 set die_height [expr {$::env(CSI_DIE_HEIGHT)}]
-set strip_bottom [expr {$die_height * (1.0 - $::env(CSI_STRIP_PERCENT) / 100.0)}]
 set channel [expr {$::env(CSI_PIN_CHANNEL)}]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
+
+# The core ends with the last whole row under the reduced outline's core top, and the SRAMs end there too
+set row_top [ord::dbu_to_microns [$core yMax]]
+if {$row_top > $::env(CSI_CORE_TOP) + 1e-6 || $row_top < $::env(CSI_CORE_TOP) - 0.27} {
+    error "the core ends at $row_top um, planned one row under $::env(CSI_CORE_TOP) um at most"
+}
 
 # Find the macros by master, then by their bank or set index
 set channel_banks {}
@@ -52,7 +57,7 @@ foreach column $columns {
     set facing_east [expr {$column_index % 2 == 0}]
     set orientation [expr {$facing_east ? "R180" : "MX"}]
     set width 0.0
-    set top $strip_bottom
+    set top $row_top
     foreach inst $column {
         set master [$inst getMaster]
         set macro_width [ord::dbu_to_microns [$master getWidth]]
@@ -60,8 +65,8 @@ foreach column $columns {
         set width [expr {max($width, $macro_width)}]
         place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $macro_height}]] -orientation $orientation
 
-        # Snapping to the tracks may lift a macro into the strip: step it down by the M4 pitch
-        while {[ord::dbu_to_microns [[$inst getBBox] yMax]] > $strip_bottom + 1e-6} {
+        # Snapping to the tracks may lift a macro over the core top: step it down by the M4 pitch
+        while {[ord::dbu_to_microns [[$inst getBBox] yMax]] > $row_top + 1e-6} {
             set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - 0.048}]
             $inst setPlacementStatus PLACED
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -100,8 +105,8 @@ if {[ord::dbu_to_microns [[[lindex $placed end] getBBox] xMax]] > $core_right - 
     error "the SRAM row leaves less than the planned end column in the east"
 }
 
-# Reserved strip along the north side: no cells
-create_blockage -region [list $core_left $strip_bottom $core_right $die_height]
+# Reserved strip and the reduced outline's north margin: no cells
+create_blockage -region [list $core_left $row_top $core_right $die_height]
 
 # Pin channels between facing pin edges: no cells
 for {set pair 0} {$pair < [llength $columns]} {incr pair 2} {

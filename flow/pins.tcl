@@ -3,7 +3,7 @@ set die_width [expr {$::env(CSI_DIE_WIDTH)}]
 set die_height [expr {$::env(CSI_DIE_HEIGHT)}]
 set margin [expr {$::env(CSI_CORE_MARGIN)}]
 set end_column [expr {$::env(CSI_END_COLUMN)}]
-set strip_bottom [expr {$die_height * (1.0 - $::env(CSI_STRIP_PERCENT) / 100.0)}]
+set core_top [expr {$::env(CSI_CORE_TOP)}]
 
 # Pins on the west and east edges lie on M4 tracks, those on the north and south edges on M5 tracks
 proc snap {value offset pitch} {
@@ -38,13 +38,14 @@ proc place_row {ports edge from to die_width die_height} {
     }
 }
 
-# West: channel estimates, from north to south, clear of the north strip
+# West: channel estimates, from north to south, below the core top, so that they stay put in the
+# reduced outline
 set estimate_ports [concat est_valid est_ready est_last [bus est_data 128]]
-place_row $estimate_ports west [expr {$strip_bottom - 2.0}] 2.0 $die_width $die_height
+place_row $estimate_ports west [expr {$core_top - 1.0}] 2.0 $die_width $die_height
 
-# East: reports, from north to south, clear of the north strip
+# East: reports, from north to south, below the core top as well
 set report_ports [concat rpt_valid rpt_ready rpt_first rpt_last [bus rpt_data 64]]
-place_row $report_ports east [expr {$strip_bottom - 2.0}] 2.0 $die_width $die_height
+place_row $report_ports east [expr {$core_top - 1.0}] 2.0 $die_width $die_height
 
 # North, over the west column: the register port, from west to east
 set register_ports [concat cfg_req cfg_we [bus cfg_addr 8] [bus cfg_wdata 32] cfg_ack [bus cfg_rdata 32]]

@@ -1,8 +1,9 @@
-# Rows and taps. The reserved strip along the north side gets no rows, so no tap or cell lands there.
+# Rows and taps. The core already ends at the reduced outline's core top; a row above it would put
+# taps and cells into the reduced outline's north margin.
 set block [ord::get_db_block]
-set strip_bottom [ord::microns_to_dbu [expr {$::env(CSI_DIE_HEIGHT) * (1.0 - $::env(CSI_STRIP_PERCENT) / 100.0)}]]
+set core_top [ord::microns_to_dbu $::env(CSI_CORE_TOP)]
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > $strip_bottom} {
+    if {[[$row getBBox] yMax] > $core_top} {
         odb::dbRow_destroy $row
     }
 }

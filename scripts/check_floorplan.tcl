@@ -66,7 +66,11 @@ verdict outline [expr {abs($die_width - [setting CSI_DIE_WIDTH]) < 1e-3 && abs($
     [format "%.3f x %.3f um, set %s x %s" $die_width $die_height [setting CSI_DIE_WIDTH] [setting CSI_DIE_HEIGHT]]
 set aspect [expr {$die_width / $die_height}]
 verdict aspect_ratio [expr {$aspect >= 2.2 && $aspect <= 2.8}] [format "%.2f, planned about 2.5" $aspect]
-set strip_bottom [expr {$die_height * (1.0 - [setting CSI_STRIP_PERCENT] / 100.0)}]
+# The reduced outline keeps the bottom 94% of the die, and its core ends one margin under its edge.
+# The base keeps everything but the north pins' wires below that core top.
+set reduced_height [expr {$die_height * (1.0 - [setting CSI_STRIP_PERCENT] / 100.0)}]
+set strip [expr {$die_height - $reduced_height}]
+set reduced_core_top [expr {$reduced_height - [setting CSI_CORE_MARGIN]}]
 
 # SRAMs by master and index
 set banks {}
@@ -121,7 +125,7 @@ foreach column $columns {
             lappend order_faults "[$inst getName] out of its column"
         }
     }
-    if {abs([um [$left yMax]] - $strip_bottom) > 0.1 || [um [$left yMax]] > $strip_bottom + 1e-6} {
+    if {[um [$left yMax]] < $reduced_core_top - 0.4 || [um [$left yMax]] > $reduced_core_top + 1e-6} {
         lappend top_faults "[[lindex $column 0] getName] top at [um [$left yMax]]"
     }
     if {[llength $column] == 2 && [[[lindex $column 0] getBBox] yMin] < [[[lindex $column 1] getBBox] yMin]} {
@@ -142,7 +146,7 @@ verdict macro_pairs [expr {![llength $gap_faults] && ![llength $order_faults]}] 
 verdict macro_orientation [expr {![llength $orientation_faults]}] \
     [expr {[llength $orientation_faults] ? [some $orientation_faults] : "pin edges face in pairs, control pins south"}]
 verdict macro_row_top [expr {![llength $top_faults]}] \
-    [expr {[llength $top_faults] ? [some $top_faults] : [format "every column ends at the strip, %.3f um" $strip_bottom]}]
+    [expr {[llength $top_faults] ? [some $top_faults] : [format "every column ends within 0.4 um under the reduced core top, %.3f um" $reduced_core_top]}]
 
 # Legal macro placement: inside the core, on the grid, on M4 tracks, no overlap
 set grid [$tech getManufacturingGrid]
@@ -175,9 +179,10 @@ foreach inst $macros {
 }
 verdict macro_legal [expr {![llength $legal_faults]}] [expr {[llength $legal_faults] ? [some $legal_faults] : "15 macros inside the core, on the grid and tracks, apart"}]
 
-# Keep-outs: the north strip and the pin channels hold no rows and no cells. Global placement
-# leaves cells where legalization will still move them, so a cell counts by its centre.
-set keep_outs [list [list strip [um [$core xMin]] $strip_bottom [um [$core xMax]] [um [$core yMax]]]]
+# Keep-outs: the north strip with the reduced outline's north margin, and the pin channels, hold no
+# rows and no cells. Global placement leaves cells where legalization will still move them, so a
+# cell counts by its centre.
+set keep_outs [list [list strip [um [$core xMin]] $reduced_core_top [um [$core xMax]] [um [$core yMax]]]]
 for {set pair 0} {$pair < [llength $columns]} {incr pair 2} {
     set west_box [[lindex $columns $pair 0] getBBox]
     set east_box [[lindex $columns [expr {$pair + 1}] 0] getBBox]
@@ -211,7 +216,7 @@ foreach inst [$block getInsts] {
 set blocked 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[um [$box yMin]] <= $strip_bottom + 1e-3 && [um [$box yMax]] >= [um [$core yMax]] - 1e-3 &&
+    if {[um [$box yMin]] <= $reduced_core_top + 1e-3 && [um [$box yMax]] >= [um [$core yMax]] - 1e-3 &&
         [um [$box xMin]] <= [um [$core xMin]] + 1e-3 && [um [$box xMax]] >= [um [$core xMax]] - 1e-3} {
         set blocked 1
     }
@@ -244,9 +249,9 @@ foreach bterm [$block getBTerms] {
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[regexp {^est_} $name]} {
-        set good [expr {$x < 0.5 && $y < $strip_bottom}]
+        set good [expr {$x < 0.5 && $y < $reduced_core_top}]
     } elseif {[regexp {^rpt_} $name]} {
-        set good [expr {$x > $die_width - 0.5 && $y < $strip_bottom}]
+        set good [expr {$x > $die_width - 0.5 && $y < $reduced_core_top}]
     } elseif {[regexp {^cfg_} $name]} {
         set good [expr {$y > $die_height - 0.5 && $x < $west_column_end}]
     } elseif {[regexp {^scan_} $name]} {
@@ -273,6 +278,60 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {![llength $pin_faults]}] \
     [expr {[llength $pin_faults] ? [some $pin_faults] : "est_* west, rpt_* east, cfg_* and scan_* north over the end columns, clocks and resets south at the middle, none in the strip, all inside the die"}]
+
+# Reduced outline's north margin: nothing but the north pins' wires above the reduced core top, and
+# each north pin's landing place in the reduced outline (its shape moved down by the strip, with
+# M5 spacing around it) clear of supply straps
+set margin_faults {}
+foreach inst $macros {
+    if {[um [[$inst getBBox] yMax]] > $reduced_core_top + 1e-6} {
+        lappend margin_faults "[$inst getName] ends at [um [[$inst getBBox] yMax]]"
+    }
+}
+foreach row [$block getRows] {
+    if {[um [[$row getBBox] yMax]] > $reduced_core_top + 1e-6} {
+        lappend margin_faults "row [$row getName] ends at [um [[$row getBBox] yMax]]"
+    }
+}
+foreach inst $cells {
+    if {[$inst isPlaced] && [um [[$inst getBBox] yMax]] > $reduced_core_top + 1e-6} {
+        lappend margin_faults "[$inst getName] ends at [um [[$inst getBBox] yMax]]"
+    }
+}
+set landing_zones {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[um [$shape yMax]] < $die_height - 0.5} continue
+            lappend landing_zones [list [$bterm getName] [expr {[um [$shape xMin]] - 0.072}] [expr {[um [$shape yMin]] - $strip - 0.072}] \
+                                       [expr {[um [$shape xMax]] + 0.072}] [expr {[um [$shape yMax]] - $strip + 0.072}]]
+        }
+    }
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            # A strap may end over the top rail's via, as it does at the bottom rail
+            set top [um [$shape yMax]]
+            if {$top > $reduced_core_top + 0.05} {
+                set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+                lappend margin_faults "$net_name $layer strap ends at $top"
+                if {[$shape isVia]} continue
+                foreach zone $landing_zones {
+                    lassign $zone name x0 y0 x1 y1
+                    if {[overlap [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]] $x0 $y0 $x1 $y1] > 0} {
+                        lappend margin_faults "$net_name $layer strap on the landing place of $name"
+                    }
+                }
+            }
+        }
+    }
+}
+verdict reduced_margin [expr {![llength $margin_faults]}] \
+    [expr {[llength $margin_faults] ? [some $margin_faults] : [format "no SRAM, row, cell or supply strap above %.3f um, so the [llength $landing_zones] north pins land clear at %.3f um" $reduced_core_top $reduced_height]}]
 
 # Routing and supply layers
 set layer_faults {}
@@ -343,8 +402,8 @@ set projection_box [[lindex $projection 0] getBBox]
 set narrow_box [[lindex $columns 12 0] getBBox]
 set regions [list \
     [list south_band [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] $row_bottom] \
-    [list west_column [um [$core xMin]] $row_bottom $west_column_end $strip_bottom] \
-    [list east_column $east_column_start $row_bottom [um [$core xMax]] $strip_bottom] \
+    [list west_column [um [$core xMin]] $row_bottom $west_column_end $reduced_core_top] \
+    [list east_column $east_column_start $row_bottom [um [$core xMax]] $reduced_core_top] \
     [list under_projection [um [$narrow_box xMax]] $row_bottom $east_column_start [um [$projection_box yMin]]]]
 set density_limit 70.0
 foreach region $regions {

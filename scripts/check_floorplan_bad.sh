@@ -7,7 +7,7 @@ mkdir -p "$work"
 python3 tests/cases/floorplan/faults.py "$placed" "$work/faulty.def"
 DEF_FILE="$work/faulty.def" ${OPENROAD:-openroad} -exit -no_init scripts/check_floorplan.tcl > "$work/check.txt" 2>&1 || true
 status=0
-for item in macro_orientation macro_legal pin_sides keep_outs; do
+for item in macro_orientation macro_legal pin_sides keep_outs reduced_margin; do
     if grep -q "^FAIL $item " "$work/check.txt"; then
         echo "caught: $item"
     else

@@ -2,7 +2,9 @@
 
 Each fault must make its own item of the floorplan check fail (the names after the colon):
 C3 turned to R0, so its pins face away from C2 (macro_orientation); C5 moved onto C4 (macro_legal);
-est_valid moved into the north strip (pin_sides); a scan_en buffer placed in the strip (keep_outs).
+est_valid moved into the north strip (pin_sides); a scan_en buffer placed in the strip (keep_outs);
+a row in the reduced outline's north margin and a VDD strap on cfg_req's landing place there
+(reduced_margin).
 """
 import re
 import sys
@@ -42,5 +44,25 @@ pin = re.compile(r"(    - est_valid \+ NET est_valid .*?\+ FIXED \( )(-?\d+) (-?
 text, count = pin.subn(lambda m: f"{m.group(1)}{m.group(2)} {in_strip}{m.group(4)}", text, count=1)
 if not count:
     sys.exit("est_valid is not in the DEF")
+
+# The reduced outline's edge is 6% under the die's top, its core top one margin (1.08 um) lower
+die_top = int(die.group(4))
+reduced_edge = die_top * 94 // 100
+margin_row = reduced_edge - units // 2
+rows = list(re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", text, re.M))
+if not rows:
+    sys.exit("the DEF has no rows")
+last = rows[-1]
+extra = f"ROW ROW_margin {last.group(2)} {last.group(3)} {margin_row} N DO {last.group(6)} BY 1 STEP {last.group(7)} 0 ;"
+text = text[:last.end()] + "\n" + extra + text[last.end():]
+
+request = re.search(r"    - cfg_req \+ NET cfg_req .*?\+ FIXED \( (-?\d+) (-?\d+) \)", text, re.S)
+if not request:
+    sys.exit("cfg_req is not in the DEF")
+strap = f"      NEW M5 120 + SHAPE STRIPE ( {request.group(1)} {reduced_edge - 2 * units} ) ( {request.group(1)} {reduced_edge} )\n"
+routed = re.search(r"^    - VDD .*\n      \+ ROUTED [^\n]*\n", text, re.M)
+if not routed:
+    sys.exit("the DEF has no VDD straps")
+text = text[:routed.end()] + strap + text[routed.end():]
 
 open(sys.argv[2], "w").write(text)
