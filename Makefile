@@ -121,16 +121,14 @@ equivalence:
 early:
 	signoff run signoff/csi.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
-# Layout picture of the placed design, and one of each later stage that has been run
-picture:
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) PICTURE=$(BUILD)/reports/placed.png $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+# Layout pictures: the placed design in CI, and the final layout of each revision for doc/
+PYTHON_EXE ?= python3
 
-pictures: picture
-	for stage in 4_cts 5_1_grt 6_final; do \
-	    view=$$(test $$stage = 6_final && echo routing || echo placement); \
-	    test ! -f $(RESULTS)/$$stage.def || QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/$$stage.def PICTURE=$(BUILD)/reports/$$stage.png VIEW=$$view \
-	        $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/reports/$$stage.picture.log 2>&1 || exit 1; \
-	done
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(PLACED_DEF) $(BUILD)/reports/placed.png
+
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def doc/layout_base.png
 
 # Sign-off: the whole build from a clean tree to GDS, the sign-off command, and the project's own
 # checks. Every part runs, and the target fails if any of them fails.
