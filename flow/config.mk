@@ -51,9 +51,9 @@ export DIE_AREA  = 0 0 $(CSI_DIE_WIDTH) $(CSI_DIE_HEIGHT)
 export CORE_AREA = $(CSI_CORE_MARGIN) $(CSI_CORE_MARGIN) \
                    $(shell echo "$(CSI_DIE_WIDTH) - $(CSI_CORE_MARGIN)" | bc) $(CSI_CORE_TOP)
 
-# The base outline's core, counted from the die less the margins, strip included, comes to 49.9%
-# at the reduced outline's 56.0%. The check allows 50.4%, which is 56.6% in the reduced outline.
-export CSI_UTILIZATION_LIMIT = 50.4
+# Utilization is counted in the reduced outline, whose rows and core the base shares. The target
+# is a floor, for die cost; the floorplan check bounds the logic regions' density.
+export CSI_UTILIZATION_TARGET = 56
 
 # Pins are placed by script on their edges, in a fixed order, so the flow's own pin placement is skipped.
 export FOOTPRINT_TCL       = flow/pins.tcl

@@ -389,10 +389,14 @@ set macro_area 0.0
 foreach inst $macros {
     set macro_area [expr {$macro_area + [area_um2 [$inst getBBox]]}]
 }
-set free_area [expr {[area_um2 $core] - $macro_area}]
+# Counted in the reduced outline, as the target is. The tree, hold repair and routing still add
+# cells, so a placed design already at the final target would end over it.
+set reduced_core_area [expr {[um [$core dx]] * ($reduced_core_top - [um [$core yMin]])}]
+set free_area [expr {$reduced_core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict utilization [expr {$utilization <= [setting CSI_UTILIZATION_LIMIT]}] \
-    [format "%.1f%% (%.0f um2 of cells over %.0f um2 of core outside the macros), limit %s%%" $utilization $cell_area $free_area [setting CSI_UTILIZATION_LIMIT]]
+verdict utilization [expr {$utilization <= [setting CSI_UTILIZATION_TARGET]}] \
+    [format "%.1f%% in the reduced outline (%.0f um2 of cells and taps over %.0f um2 of its core outside the macros), at most the final target of %s%%" \
+        $utilization $cell_area $free_area [setting CSI_UTILIZATION_TARGET]]
 set slvt_share [expr {$logic_cells ? 100.0 * $slvt / $logic_cells : 0.0}]
 verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% of %d cells, limit 32%%" $slvt_share $logic_cells]
 

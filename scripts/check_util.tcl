@@ -15,7 +15,7 @@ foreach line [split [read $config] "\n"] {
     }
 }
 close $config
-foreach name {CSI_CORE_MARGIN CSI_UTILIZATION_LIMIT} {
+foreach name {CSI_CORE_MARGIN CSI_REDUCED_HEIGHT CSI_UTILIZATION_TARGET} {
     if {![dict exists $settings $name]} {
         puts "check_util FAIL $name is not set in $config_file"
         exit 1
@@ -45,17 +45,25 @@ proc um2 {dbu2} {
     expr {$dbu2 / double([ord::microns_to_dbu 1.0]) ** 2}
 }
 
-# The core is the die less the margin of the layout settings, because a DEF carries no core
+# The outline's core is the die less the margin of the layout settings, because a DEF carries no
+# core. The target is set in the reduced outline, whose core both revisions share.
 set die [$block getDieArea]
 set margin [ord::microns_to_dbu [dict get $settings CSI_CORE_MARGIN]]
 set core_x0 [expr {[$die xMin] + $margin}]
 set core_y0 [expr {[$die yMin] + $margin}]
 set core_x1 [expr {[$die xMax] - $margin}]
 set core_y1 [expr {[$die yMax] - $margin}]
+set reduced_y1 [expr {[$die yMin] + [ord::microns_to_dbu [dict get $settings CSI_REDUCED_HEIGHT]] - $margin}]
+if {$reduced_y1 > $core_y1} {
+    puts "check_util FAIL the die is lower than the reduced outline"
+    exit 1
+}
 set core_area [um2 [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]]
+set reduced_area [um2 [expr {double($core_x1 - $core_x0) * ($reduced_y1 - $core_y0)}]]
 
 # Cells by kind and flavour
 set macro_area 0.0
+set reduced_macro_area 0.0
 set cell_area 0.0
 set tap_area 0.0
 set other_physical 0
@@ -70,6 +78,8 @@ foreach inst [$block getInsts] {
         set width [expr {max(0, min([$box xMax], $core_x1) - max([$box xMin], $core_x0))}]
         set height [expr {max(0, min([$box yMax], $core_y1) - max([$box yMin], $core_y0))}]
         set macro_area [expr {$macro_area + [um2 [expr {double($width) * $height}]]}]
+        set height [expr {max(0, min([$box yMax], $reduced_y1) - max([$box yMin], $core_y0))}]
+        set reduced_macro_area [expr {$reduced_macro_area + [um2 [expr {double($width) * $height}]]}]
         continue
     }
     set area [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]
@@ -98,16 +108,19 @@ if {$cells == 0 || $macro_area >= $core_area} {
     exit 1
 }
 
-# Figures
+# Figures: standard cells and taps, fill and decap aside, over the core outside the macros
 set failures 0
+set placed_area [expr {$cell_area + $tap_area}]
 set free_area [expr {$core_area - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
-set utilization_limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTILIZATION_LIMIT) : [dict get $settings CSI_UTILIZATION_LIMIT]}]
-set passed [expr {$utilization <= $utilization_limit}]
+set reduced_free_area [expr {$reduced_area - $reduced_macro_area}]
+set utilization [expr {100.0 * $placed_area / $reduced_free_area}]
+set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : [dict get $settings CSI_UTILIZATION_TARGET]}]
+set passed [expr {$utilization >= $utilization_target}]
 incr failures [expr {!$passed}]
-puts [format "utilization_pct %.1f limit %s %s (%.0f um2 of cells over %.0f um2: core %.0f less macros %.0f)" \
-    $utilization $utilization_limit [expr {$passed ? "ok" : "FAIL"}] $cell_area $free_area $core_area $macro_area]
-puts [format "utilization_with_taps_pct %.1f (%.0f um2 of taps)" [expr {100.0 * ($cell_area + $tap_area) / $free_area}] $tap_area]
+puts [format "utilization_pct %.1f in the reduced outline, target at least %s %s (%.0f um2 of cells and taps over %.0f um2: core %.0f less macros %.0f)" \
+    $utilization $utilization_target [expr {$passed ? "ok" : "FAIL"}] $placed_area $reduced_free_area $reduced_area $reduced_macro_area]
+puts [format "utilization_outline_pct %.1f in this layout's own outline (%.0f um2 of core less %.0f of macros; %.0f um2 of taps counted in)" \
+    [expr {100.0 * $placed_area / $free_area}] $core_area $macro_area $tap_area]
 
 set slvt_share [expr {100.0 * $flavours(SL) / $cells}]
 set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 32}]

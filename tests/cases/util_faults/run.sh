@@ -24,6 +24,10 @@ expect() {
 LAYOUT="$work/slvt.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/slvt.txt" 2>&1
 expect "SLVT share over 32%" '^slvt_pct .* FAIL' "$work/slvt.txt" $?
 
+# The placed design, before the clock tree and repair, is under the target
+LAYOUT="$placed" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/placed.txt" 2>&1
+expect "utilization under the target" '^utilization_pct .* FAIL' "$work/placed.txt" $?
+
 # A DEF that stops short
 LAYOUT="$work/truncated.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/truncated.txt" 2>&1
 expect "truncated DEF" 'ERROR|Error|FAIL' "$work/truncated.txt" $?
