@@ -27,6 +27,11 @@ freeze run 3        see record GDS, whole         +21.4      0          +10.0   
                                sign-off
 freeze run 4        d94dc77    GDS, whole         +33.4      0          +13.5   all free 0     11,994
                                sign-off: PASS
+run 5, new outline  a1b0331    GDS, whole         +36.6      0          +7.6    all free 0     11,995
+                               sign-off: VSS
+                               drop 25.6%
+run 6, new outline  301367e    GDS, whole         +32.1      0          +10.2   all free 0     12,162
+                               sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -39,4 +44,5 @@ The records:
 * ``gatesim_placed.rst``: gate simulation of the trial netlists
 * ``mutants.rst``: surviving mutants and the tests added for them
 * ``freeze_signoff.rst``: the whole sign-off runs at the frozen outline
+* ``base_relayout.rst``: the base at the outlines fixed again for the reduced revision
 * ``signoff.csv``: the sign-off command's record of the last whole run

@@ -36,8 +36,8 @@ only along the thin M1 and M2 rails from the end columns. Rows now stop a halo
 and one row under the SRAMs (flow/tapcell.tcl), so the last rail under them
 always meets a strap.
 
-Sign-off run 6
---------------
+Sign-off run 6 (commit 301367e)
+-------------------------------
 
 ``SIGNOFF PASS csi: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record``, with runs/signoff.csv written. The project's own
