@@ -20,6 +20,10 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink
 # tools/equivalence.sh RTL_LIST SYNTH_NETLIST PLACED_NETLIST STAGES WORK_DIR
 EQUIVALENCE = tools/equivalence.sh
 
+# Equivalence of the reduced revision's final netlist with the base's, scan left free:
+# tools/revision_equivalence.sh BASE_NETLIST REVISED_NETLIST WORK_DIR
+REVISION_EQUIVALENCE = tools/revision_equivalence.sh
+
 # Gate-level simulations: tools/scan_shift_sim.sh and tools/reset_sim.sh read the simulator and the
 # layout tool from these
 GATE_SIM_ENV = POPPY=$(POPPY) LAYPNR=$(LAYPNR)
