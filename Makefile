@@ -203,3 +203,45 @@ check-util-bad:
 
 check-clock-tree:
 	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
+
+# Reduced revision, hand-off views, and the revision's own checks against the base
+include flow/reduced.mk
+include flow/views.mk
+
+REDUCED_DEF = $(REDUCED_RESULTS)/6_final.def
+REDUCED_V   = $(REDUCED_RESULTS)/6_final.v
+REDUCED_ODB = $(REDUCED_RESULTS)/6_final.odb
+
+.PHONY: check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
+    check-scan-reduced check-reset-reduced check-util-reduced check-clock-tree-reduced picture-reduced
+
+check-revision:
+	mkdir -p $(REDUCED)/reports
+	BASE=$(FINAL_DEF) REVISION=$(REDUCED_DEF) OPENROAD=$(OPENROAD) $(OPENROAD) -exit -no_init -no_splash scripts/check_revision.tcl \
+	    > $(REDUCED)/reports/check_revision.txt 2>&1 || true
+	grep -E '^(ok|FAIL|revision check)' $(REDUCED)/reports/check_revision.txt
+	grep -q '^revision check: PASS' $(REDUCED)/reports/check_revision.txt
+
+check-revision-bad:
+	OPENROAD=$(OPENROAD) tests/cases/revision_faults/run.sh $(FINAL_DEF) $(REDUCED_DEF) $(REDUCED)/revision_faults
+
+equivalence-revision:
+	NUM_CORES=$(NUM_CORES) $(REVISION_EQUIVALENCE) $(FINAL_V) $(REDUCED_V) $(REDUCED)/equivalence
+
+equivalence-revision-bad:
+	NUM_CORES=$(NUM_CORES) tests/cases/revision_faults/run_equivalence.sh $(FINAL_V) $(REDUCED_V) $(REDUCED)/equivalence_faults
+
+check-scan-reduced:
+	$(GATE_SIM_ENV) tools/scan_shift_sim.sh $(REDUCED_ODB) $(REDUCED)/scan_shift
+
+check-reset-reduced:
+	$(GATE_SIM_ENV) tools/reset_sim.sh $(REDUCED_ODB) $(REDUCED)/reset_final
+
+check-util-reduced:
+	LAYOUT=$(REDUCED_DEF) $(OPENROAD) -exit -no_init scripts/check_util.tcl
+
+check-clock-tree-reduced:
+	LAYOUT=$(REDUCED_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
+
+picture-reduced:
+	$(PYTHON_EXE) scripts/layout_picture.py $(REDUCED_DEF) doc/layout_reduced.png --revision reduced
