@@ -130,18 +130,47 @@ picture:
 pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def doc/layout_base.png
 
-# Sign-off: the whole build from a clean tree to GDS, the sign-off command, and the project's own
-# checks. Every part runs, and the target fails if any of them fails.
-PROJECT_CHECKS = check-scan check-reset check-util check-clock-tree
-SIGNOFF_JOBS  ?= 4
+# Sign-off of both revisions: the base from a clean tree to GDS and its sign-off, then the reduced
+# revision from that fresh base database (its stage starts from the base's sign-off extraction),
+# then the views of each. Every part runs whatever failed before it, and the target fails at the
+# end if any part failed. SIGNOFF_FLAGS=--release gives the release run.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset
+REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
+    check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced
+SIGNOFF_PARTS  = gds pictures signoff-base $(BASE_CHECKS) views-base check-views-base \
+    reduced picture-reduced signoff-reduced $(REDUCED_CHECKS) views-reduced check-views-reduced
+
+.PHONY: signoff signoff-base signoff-reduced views-base views-reduced check-views-base check-views-reduced
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds pictures
-	status=0; \
-	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	rm -rf $(BUILD) $(REDUCED) build/signoff/csi build/signoff/csi_reduced
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo "== $$part ($$(date +%H:%M:%S))"; \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	echo "== make signoff: $$(echo $(SIGNOFF_PARTS) | wc -w) parts, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-base:
+	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-reduced:
+	signoff run signoff/csi_reduced.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+views-base:
+	$(MAKE) --no-print-directory views REVISION=csi
+
+views-reduced:
+	$(MAKE) --no-print-directory views REVISION=csi_reduced
+
+check-views-base:
+	$(MAKE) --no-print-directory check-views REVISION=csi
+
+check-views-reduced:
+	$(MAKE) --no-print-directory check-views REVISION=csi_reduced
 
 # The flow part of CI
 ci-flow:
@@ -245,3 +274,9 @@ check-clock-tree-reduced:
 
 picture-reduced:
 	$(PYTHON_EXE) scripts/layout_picture.py $(REDUCED_DEF) doc/layout_reduced.png --revision reduced
+
+# Pin lists of both revisions for the integration notes, from their final DEFs
+.PHONY: pin-list
+pin-list:
+	python3 scripts/pin_list.py $(FINAL_DEF) --title "Pins of the base outline" --out doc/pins_base.rst
+	python3 scripts/pin_list.py $(REDUCED_DEF) --title "Pins of the reduced outline" --out doc/pins_reduced.rst

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults they could show. A
 second reading of the plan against the requirements found five more cases
-(SR-1 to SR-5). Each row gives the failing case, its severity, the fix that is now
+(SR-1 to SR-5), and a reading of the reduced revision's plan and the hand-off
+against the signed-off base as built found eight (RR-1 to RR-8). Each row gives the failing case, its severity, the fix that is now
 in the specification, and the test or run that covers it. A test named here is a
 run of the top-level testbench, listed in the Runs section of the
 document Top-level testbench, unless the row says otherwise.
@@ -145,3 +146,82 @@ Findings
      - A configured flag, cleared by core reset and set by a successful
        commit; reports that start while it is clear are discarded.
      - framing case (report before any commit) and the core-reset run
+   * - RR-1
+     - The strip (from 0.94 x 133.65 = 125.63 um) held the base's whole north
+       margin, so the reduced outline would have had its SRAM tops and top row
+       at its edge and its moved north pins on the end columns' supply straps
+       (cfg_req on a VSS strap).
+     - critical
+     - The core, SRAMs, rows, taps and grid of the base end at the reduced
+       outline's core top (0.94 H less the 1.08 um margin), so only the north
+       pins' wires cross the strip and the reduced outline keeps a margin on
+       every edge.
+     - floorplan check, item reduced_margin (fails on a planted row and strap
+       in the margin); the revision's own check; routing and LVS in the
+       revision's sign-off
+   * - RR-2
+     - The outlines came from a trial run's 12,226 um2, so at the signed-off
+       11,994 um2 the reduced outline reached only 54.9% and a revision that
+       may only buffer and resize could not reach 56%.
+     - high
+     - Both outlines fixed again from the signed-off 12,079 um2 of cells and
+       taps: 333.288 x 133.0 um and 333.288 x 125.02 um. Utilization is counted
+       in the reduced outline, on each database, as a floor.
+     - utilization script on both final layouts (runs/base_relayout.rst, and
+       the revision's record)
+   * - RR-3
+     - The revision's [frozen] table could not keep pins, outline or
+       placement, and nothing held the quarter bound on moved cells.
+     - medium
+     - [frozen] keeps ports, logic, pin order and the clock tree, each with
+       its reason, and a goal holds cells_moved to a quarter of the base's
+       81,079 standard cells.
+     - frozen and goals in the revision's sign-off; the revision's own check
+       of SRAM places, pin offsets and shift
+   * - RR-4
+     - The sign-off's equivalence compares with the pre-scan netlist and
+       scan_en held at 0, so a mis-stitched scan net on a rerouted pin would
+       pass.
+     - high
+     - An own proof of the reduced final netlist against the base final
+       netlist with scan_en and scan_mode free; scan shift and four-state reset
+       simulations on the reduced layout.
+     - make equivalence-revision, and equivalence-revision-bad (two scan
+       inputs swapped across chains must fail); check-scan-reduced,
+       check-reset-reduced
+   * - RR-5
+     - Views written in one session with both corners and the flow SDC's
+       driving cells would give the fast view slow clock-to-output and add the
+       clock port's driver to every arc, hiding hold at the top.
+     - high
+     - One session per corner with that corner's SPEF, from the functional
+       SDC without set_driving_cell. The scan arcs of a shift view equal the
+       functional ones, so no shift view is shipped.
+     - make check-views: port slack of each view within 5 ps of the
+       sign-off's; a fast view written with two corners loaded fails it
+   * - RR-6
+     - The mode files source the shared constraints and the sign-off's helper
+       by path, and outside sign-off leave the clocks ideal.
+     - medium
+     - make views writes each mode's SDC from a session with the tree built,
+       clocks propagated, with no source line, installed path or flow-mode
+       constraint.
+     - make check-views: the shipped SDC in a plain timer with netlist and SPEF
+       gives the sign-off's worst setup and hold within 2 ps; ideal clocks fail
+   * - RR-7
+     - The block's IR share and where the top may route over it were not
+       stated, and the notes' M8 claim conflicted with an abstract that
+       blocked M8 and M9.
+     - medium
+     - The abstract leaves M8 and M9 open but for the supply straps, and the
+       integration notes give the block's drop, the feed assumed and the share
+       of the 3% budget left to the chip.
+     - make check-views (LEF obstructions against the database; a fully
+       blocked abstract fails); doc/integration.rst
+   * - RR-8
+     - make signoff stopped at the first failing recipe line and covered only
+       the base.
+     - medium
+     - make signoff runs every part for both revisions, collects the failures
+       and fails at the end.
+     - the release run (runs/release.rst)

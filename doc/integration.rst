@@ -1,83 +1,385 @@
 Integration notes
 =================
 
-Bushbaby-CSI is delivered as one flat hard block. This page is for the chip
-team that places it: what it needs at its pins, how it is timed, and what it
-hands over. Port behaviour and the registers are in the interface document.
+Bushbaby-CSI is delivered as one flat hard block in two revisions. The base
+(csi) is 333.288 x 133.0 um. The reduced revision (csi_reduced) is 333.288 x
+125.02 um, because it gives up a strip of 7.98 um along the whole north edge to
+the beam-management block. Both revisions have the same SRAM places, rows,
+power grid and pins, except that the north pins sit 7.98 um lower in the
+reduced one. Port behaviour and the registers are in :doc:`interface`.
 
-Placement and pins
-------------------
+Unless a table says otherwise, every figure here comes from sign-off run 6 of
+the base (runs/base_relayout.rst, commit 301367e), which gave ``SIGNOFF PASS``.
+The reduced revision has not been signed off yet, so where its figures are
+still to come this is marked in the text.
 
-The block is a rectangle about 2.5 times as wide as tall, with its SRAMs in a
-row along the north edge and logic along the south. Estimates enter on the west
-edge and reports leave on the east edge, so the channel estimator should sit to
-the west and the UCI encoder to the east. The register port is on the north
-edge over the west end and the scan pins over the east end. Clocks and resets
-are near the middle of the south edge.
-
-The north strip of 6% of the height holds no cells, so that the reduced
-revision can give it up to the beam-management block. In that revision the
-north pins move down by the strip's height with their order and x offsets
-kept, and the west, east and south pins stay where they are.
-
-Clocks and resets
+Outline and SRAMs
 -----------------
 
-========== ========= ========================================================
-pin        period    notes
-========== ========= ========================================================
-clk_core   1.0 ns    the block balances its own tree from this pin
-clk_cfg    4.0 ns    asynchronous to clk_core; 10 ns in scan shift
-rst_core_n --        active low, asserted asynchronously; at least 16
-                     clk_core and 4 clk_cfg cycles with both clocks running
-rst_cfg_n  --        the same
-========== ========= ========================================================
+The 15 SRAMs stand in one row along the north side, from x = 34.992 to
+298.242 um, with a logic band under them and a logic column at each end. Rows,
+taps, SRAMs and supply straps end at 123.94 um in both revisions, which is
+the reduced outline's core top. In the base, the strip above that holds only
+signal wires on M2 to M7. They belong to the 111 north pins and to 92 SRAM
+read-data nets (74 of them from the 64x256) that the router took over the SRAM
+tops.
 
-Both clocks must run while a reset is asserted. Each reset clears only its own
-domain, so the resets may come from different sources.
+=================================== ================= =================
+figure                              base              reduced
+=================================== ================= =================
+die (um)                            333.288 x 133.0   333.288 x 125.02
+die area (um2)                      44,327.30         41,667.67
+core (um), 1.08 um margin           1.08 to 332.208   the same
+                                    x 1.08 to 123.94
+north margin above the core (um)    9.06              1.08
+SRAM tops (um)                      123.912           123.912
+SRAM tops to the north edge (um)    9.088             1.108
+=================================== ================= =================
 
-Timing budgets
---------------
+The 256x128 macros span y = 39.912 to 123.912 um, the stacked 256x32 pair
+38.952 to 123.912 um and the 64x256 77.112 to 123.912 um. Inside the block,
+placement is kept out of the strip, out of a 1.0 um halo above and below each
+SRAM, and out of the 3 um pin channels between SRAM pairs, where the SRAM pins
+leave on M4. The abstract blocks M1 to M7 over the whole outline anyway, so
+none of these keep-outs concerns the top. The top has to keep clear only the
+space outside each pin edge that it needs to reach the pins on their layer. In
+the reduced revision the north neighbour can abut the block at y = 125.02 um,
+1.1 um above the SRAM tops.
 
-The block is timed with these budgets at its pins, measured from the mean
-arrival of the clock at the block's registers. The driving cell assumed on every
-input is BUFx2, and every output drives 4 fF.
+Pin plan
+--------
 
-=========== ======== ============== ==============================================
-ports       clock    budget         reason
-=========== ======== ============== ==============================================
-est_*       clk_core 450 ps each way estimator's wire
-rpt_*       clk_core 550 ps each way the encoder sits farther off
-cfg_*       clk_cfg  1.6 ns each way register port
-scan_*      --       4 ns each way  shift mode only
-=========== ======== ============== ==============================================
+Each interface has an edge of its own. The estimates come in on the west edge and the
+reports leave on the east edge, so the channel estimator should sit to the west
+and the UCI encoder to the east. The register port is on the north edge over
+the west column and the scan pins are over the east column. The clocks and
+resets are at the middle of the south edge. Every signal pin is a 0.024 um
+wide shape on a 48 nm track, and it reaches 0.192 um into the die from the
+edge. West and east pins are on M4, north and south pins on M5.
 
-The top level must meet the other half of each budget on its side. The
-register port crossing is inside the block, so the top needs no exception
-between clk_core and clk_cfg for these pins.
+The pins of the base, from its final DEF (the layout of sign-off run 6), are
+these:
 
-Test
-----
+================ ===== ====== ========== ========= ================
+ports            edge  pins   first (um) last (um) least pitch (um)
+================ ===== ====== ========== ========= ================
+est_*            west  131    1.980      122.940   0.912
+rpt_*            east  68     1.980      122.940   1.776
+cfg_*            north 75     1.596      34.476    0.432
+scan_*           north 36     298.812    331.692   0.912
+clocks, resets   south 4      163.644    169.644   1.968
+================ ===== ====== ========== ========= ================
 
-Scan has 16 chains on clk_core and one on clk_cfg (chain 16). In shift mode
-scan_mode and scan_en are high and both clocks run at 10 ns. scan_mode takes the
-reset pins around the reset synchronizers, so the tester controls reset during
-shift. scan_en and scan_mode must be tied low in functional use.
+Offsets count from the lower-left corner of the die, along y on the west and
+east edges and along x on the north and south edges. On the west edge the
+order from north to south is est_valid, est_ready, est_last and then est_data
+from bit 0 to bit 127. The east edge holds rpt_valid, rpt_ready, rpt_first,
+rpt_last and rpt_data from bit 0 to bit 63 in the same way. From west to east,
+the north edge has cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack and cfg_rdata,
+then scan_en, scan_mode and each chain's scan_in beside its scan_out. The south
+edge has rst_core_n, clk_core, clk_cfg and rst_cfg_n at 163.644, 165.660,
+167.628 and 169.644 um.
+
+West and east pins lie below 123.94 um, so they stay where they are in the
+reduced revision. The north pins keep their x offsets and their order there,
+and their centres move from y = 132.904 um to 124.924 um.
+
+The full lists are :doc:`pins_base` and :doc:`pins_reduced`. They are written
+by ``make pin-list``, which runs scripts/pin_list.py on the final DEF of each
+revision. The script prints each signal pin's direction, edge, layer and
+offset, and a summary by edge. It stops with an error rather than leave a pin
+out, for example when a pin touches no edge or two, has a shape or keyword
+that it does not read, or when the pin count disagrees with the DEF's header.
+The reduced list was written from a trial cut of the signed-off base, and
+``make pin-list`` writes it again from the signed-off revision.
+
+The abstract and routing over the block
+---------------------------------------
+
+The two supply pins, VDD and VSS, are the block's M8 and M9 straps. The straps
+are 1.6 um wide and come in VSS and VDD pairs, 1.0 um apart, at a 10.8 um pitch.
+
+========== ========================================== ==========================
+layer      in the LEF                                 the top may
+========== ========================================== ==========================
+M1 to M7   obstruction over the whole outline         not route over the block
+M8         no obstruction, 11 VDD and 12 VSS strap    route between the straps,
+           pins running east-west from x = 1.08 to    and connect its grid to
+           332.208 um, the lowest at y = 2.28 um,     them
+           the highest ending at 122.68 um
+M9         no obstruction, 31 VDD and 31 VSS strap    route between the straps,
+           pins running north-south from y = 1.071    and connect its grid to
+           to 123.939 um, at x = 2.28 to 330.48 um    them
+Pad        nothing                                    use it freely
+========== ========================================== ==========================
+
+The implant layers (LVTN to SLVTP) are also blocked over the whole outline.
+On M8 and M9 the top keeps its spacing to the strap shapes. That leaves a
+6.6 um channel in each 10.8 um period and the 1.0 um gap inside each pair, and
+all of M8 and M9 north of y = 123.94 um, which in the base is the strip and
+the reduced outline's north margin. Because the straps are the pins, the top
+joins its grid to them directly.
+
+``make check-views`` compares the obstructions of each layer with the
+database, and ``make check-views-bad`` shows it failing on an abstract with M8
+and M9 blocked (design review, RR-7).
+
+Clocks
+------
+
+The block builds and balances a tree from each clock pin. The insertion delay
+below is the mean clock arrival at the block's registers, SRAM clock pins
+excluded, and the spread runs from the earliest to the latest register. The
+port budgets count from that mean arrival, so the top's registers that exchange
+data with the block should be clocked near it. The last column gives the
+largest distance of a port register from the mean.
+
+Base, sign-off run 6 (runs/base_relayout.rst), functional and shift mode alike:
+
+========= ====== ========== ========== ========= ======== ===================
+clock     corner mean (ps)  earliest   latest    spread   port registers, from
+                            (ps)       (ps)      (ps)     the mean (ps)
+========= ====== ========== ========== ========= ======== ===================
+clk_core  SS     335.5      321.3      350.2     28.9     12.8
+clk_core  TT     240.5      227.1      255.4     28.3     14.4
+clk_core  FF     186.4      171.8      202.7     30.9     15.7
+clk_cfg   SS     232.2      229.4      241.0     11.6     8.8
+clk_cfg   TT     168.2      165.0      177.2     12.2     9.0
+clk_cfg   FF     131.4      127.9      139.8     11.9     8.4
+========= ====== ========== ========== ========= ======== ===================
+
+**Reduced revision: these figures will be filled in from its sign-off run.**
+
+The sign-off limits on port skew are 50 ps for clk_core and 200 ps for clk_cfg.
+The worst clock-pin slew is 27.7 ps at TT, against 60 ps. The clocks are
+asynchronous to each other, and both run at 10 ns in scan shift.
+
+Resets
+------
+
+rst_core_n and rst_cfg_n are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer in its domain, and each clears only
+that domain. Both clocks must run while a reset is asserted, for the minimum
+length that the specification gives under Clocks and resets. Sign-off bounds
+the reset inputs at one period of the slower clock, with no hold check.
+
+Port timing
+-----------
+
+The input and output delays below are the parts of each clock period that
+belong to the top. An input must reach its pin within its input delay after
+the clock edge, and the block delivers an output early enough to leave the top
+its output delay before the next edge. Each delay counts from the mean clock
+arrival given above. Every input is taken as driven by a BUFx2_ASAP7_75t_R and
+every output as loaded with 4 fF. The minimum delay on every port is 0.
+
+=================== ======== ========== =========== =========================
+ports               clock    input (ps) output (ps) notes
+=================== ======== ========== =========== =========================
+est_*               clk_core 450        450         est_ready is the output
+rpt_*               clk_core 550        550         rpt_ready is the input
+cfg_*               clk_cfg  1,600      1,600
+scan chains 0 to 15 clk_core 4,000      4,000       shift mode, 200 ps in
+                                                    functional mode
+scan chain 16       clk_cfg  4,000      4,000       the same
+=================== ======== ========== =========== =========================
+
+The uncertainties are 30 ps setup and 10 ps hold on clk_core and 120 ps on
+clk_cfg, with 5% on-chip variation (0.95 early, 1.05 late on cell and net
+delays). The register port's crossing into clk_core lies inside the block, so
+the top needs no exception between the clocks for these pins.
+
+The slack that sign-off run 6 left inside these budgets, at the worst port of
+each group, in ps:
+
+==================== ======= ======= ======= ======= ======= =======
+ports                setup   setup   setup   hold    hold    hold
+                     SS      TT      FF      SS      TT      FF
+==================== ======= ======= ======= ======= ======= =======
+est_* inputs         50.5    181.7   258.9   42.2    29.3    16.3
+est_ready            178.4   256.8   298.3   232.8   158.7   117.6
+rpt_ready            41.0    158.6   217.6   93.4    59.2    40.8
+rpt_* outputs        106.5   189.6   237.6   117.6   72.0    47.7
+cfg_* inputs         1,472.4 1,737.5 1,885.9 175.2   69.2    13.3
+cfg_* outputs        1,645.5 1,853.5 1,963.7 193.5   91.7    30.0
+scan_in, shift       5,358.5 5,539.2 5,631.9 96.6    50.0    23.6
+scan_out, shift      5,369.6 5,528.3 5,613.6 146.4   94.8    67.1
+==================== ======= ======= ======= ======= ======= =======
+
+The tightest is the setup of rpt_ready at SS, through to the report
+sequencer's head register. The est_ready and rpt_valid outputs are worst from
+the core reset synchronizer, which gates them.
+
+**Reduced revision: its port slack will be filled in from its sign-off run.**
+
+The top sees the block through the Liberty views, where every time counts from
+the clock edge at the block's clock pin. The ranges below are over each
+group, at 20 ps clock slew, 20 ps data slew and 4 fF load, in ps, from the
+hand-off views of the base built from the layout of sign-off run 6. A negative
+setup time means that data may arrive after the edge at the pin, because the
+block's tree delays the capture. Clock-to-output is given early and late.
+
+============ ========== ============ ============ ============
+ports        arc        SS           TT           FF
+============ ========== ============ ============ ============
+est_* inputs setup      -159 to 97   -118 to 73   -94 to 56
+est_* inputs hold       134 to 273   116 to 188   98 to 144
+est_ready    early      577 to 582   412 to 414   317 to 320
+est_ready    late       656 to 666   487 to 496   394 to 403
+rpt_ready    setup      17 to 20     5 to 6       6
+rpt_ready    hold       202          146 to 151   112 to 120
+rpt_* output early      455 to 514   321 to 364   243 to 279
+rpt_* output late       480 to 634   338 to 461   255 to 361
+cfg_* inputs setup      172 to 556   104 to 361   66 to 252
+cfg_* inputs hold       -199 to -75  -106 to -32  -62 to -11
+cfg_* output early      541 to 730   380 to 495   283 to 364
+cfg_* output late       563 to 823   392 to 569   292 to 431
+============ ========== ============ ============ ============
+
+The views must be timed with the block's derates of 0.95 and 1.05, as the
+shipped SDC has them. The clock-to-output arcs are nominal and take the derate
+at the top, while the setup and hold arcs already hold the block's derated
+paths. Timed that way, ``make check-views`` found every est_*, rpt_* and cfg_*
+port within 4.2 ps of the sign-off at every corner. In the same views the
+clock tree appears as min and max clock tree paths. For clk_core at SS with
+20 ps slew on the clock pin, they are 305 to 317 ps and 363 to 380 ps.
+
+Scan and test mode
+------------------
+
+The block has 17 scan chains. Chains 0 to 15 shift on clk_core and chain 16 on
+clk_cfg, so no chain crosses between the clocks. Some chains hold an odd
+number of inversions, so their scan_out gives the complement of the bits
+shifted in.
+
+====================================== ======== ===== ===============
+chains                                 clock    flops scan_out
+====================================== ======== ===== ===============
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14        clk_core 861   inverted
+2, 5, 7, 10, 13, 15                    clk_core 862   not inverted
+16                                     clk_cfg  80    not inverted
+====================================== ======== ===== ===============
+
+The lengths and polarities come from the project's scan shift simulation
+(``make check-scan``) on the layout of sign-off run 6, which passed.
+
+For test, scan_mode is held high. It takes the reset pins around the reset
+synchronizers, so the tester drives each domain's reset directly. To shift,
+scan_en is raised, both clocks run at 10 ns, and rst_core_n and rst_cfg_n are
+held high (inactive) for the whole shift. In functional use, scan_en and scan_mode must
+be tied low.
+
+Neither sign-off mode times scan_en itself, because it is a constant in each.
+The layout flow constrains its buffer tree to four clk_core periods, less a
+200 ps input budget, so the tester should change scan_en at least 4 ns before
+the next clock edge.
+
+No shift-mode Liberty view is shipped, because a shift view written at SS gave
+the same scan_in and scan_out arcs as the functional view. The top's
+shift-mode timing must time the clock gates with their test enable held at 1.
+A timer that reads the kit's sequential Liberty as shipped passes no rising
+edge through such a gate and leaves its registers untimed. The sign-off drops
+the condition on the gate's clock arc, and the top must do the same.
 
 Power
 -----
 
-The block's supply pins are its M8 and M9 straps, VDD and VSS. Signal routing
-stays on M1 to M7, so the top may route over the block on M8 and above only
-where it does not touch the supply straps. The static IR drop limit of 3% per
-rail is taken with the SRAMs at 3.0 mW (256x128), 1.2 mW (256x32) and 2.5 mW
-(64x256). The top's own drop adds to the block's, so the chip's limit has to
-leave the block its share.
+In sign-off run 6 of the base (runs/base_relayout.rst), power was computed at
+TT (0.7 V) on the activity of the testbench's workload case, which sends five rank-4, 32-port, 38-unit reports back to back over
+73.4 us with clk_core at 1 ns and LANES = 4. The SRAMs are counted at the
+specification's access powers (3.0 mW per 256x128, 1.2 mW per 256x32, 2.5 mW
+for the 64x256) plus the clock and leakage power of their Liberty views.
+
+============================================= ========== ========
+part                                          power (mW) share
+============================================= ========== ========
+standard cells, clock tree                    6.4        5.6%
+standard cells, registers                     14.1       12.4%
+standard cells, other logic                   10.1       8.9%
+SRAMs, Liberty clock and leakage power        42.5       37.3%
+SRAMs, the specification's access power       40.9       35.9%
+total                                         114.0      100%
+============================================= ========== ========
+
+The SRAMs take 83.4 mW, 73% of the total. By type they come to 70.0 mW for
+the twelve 256x128 (34.0 mW from Liberty), 8.1 mW for the two 256x32 (5.7 mW)
+and 5.3 mW for the 64x256 (2.8 mW). The activity comes from a simulation
+without cell delays, so glitch power is not included. The whole block draws
+2.0 mW of leakage, and the SRAMs have 1.9 mW of it.
+
+**Reduced revision: its power will be filled in from its sign-off run.**
+
+Static IR drop
+--------------
+
+Sign-off run 6 of the base solved the static drop of each rail at TT, 0.7 V,
+with the 114.0 mW above. It fed each rail from ideal supplies over the whole length of its 31
+M9 straps (y = 1.071 to 123.939 um), and took no other source. The
+specification allows 3% of 0.7 V (21.0 mV) on each rail for the block and chip
+together, since their drops add.
+
+===== ========== ========== ================================= ===============
+rail  drop       drop (mV)  worst at (um)                     left to the
+                                                              chip
+===== ========== ========== ================================= ===============
+VDD   1.02%      7.16       256x32 SRAM of coefficient set 0, 1.98% (13.8 mV)
+                            (257.812, 102.744)
+VSS   0.82%      5.76       256x32 SRAM of coefficient set 1, 2.18% (15.2 mV)
+                            (257.812, 60.168)
+===== ========== ========== ================================= ===============
+
+The chip's share covers its whole drop from the bumps to the block's M9
+straps. That includes the drop along the chip's own M9 between bumps, which the
+block's figure does not count, because the sign-off holds every strap at the
+supply along its length. If the chip feeds the straps at only a few points,
+the block's drop will be larger than the table shows, and the chip's
+analysis should then include the block's grid.
+
+**Reduced revision: its IR drop will be filled in from its sign-off run.**
+
+What the reduced revision changes
+---------------------------------
+
+The reduced revision is an ECO on the base's routed database. The die loses
+the north strip of 7.98 um, exactly 6% of the base's height, and the north
+pins move down by the same amount with their layer, shape, x offset and order
+kept. West, east and south pins, every SRAM, the rows, the taps and the supply
+straps stay where they are. The supply pins are the same shapes in both
+revisions, since the straps already end at 123.939 um in the base. The nets
+whose wires cross the strip in the base, those of the north pins and the 92
+SRAM read-data nets, are routed again inside the reduced outline.
+
+The netlist changes only by buffering, sizing and threshold swaps, and the
+clock tree keeps its cells, places and sinks. At most a quarter of the base's
+81,079 standard cells may move. The reduced netlist must be proved equal to
+the base's with scan_en and scan_mode free (``make equivalence-revision``), so
+the scan chains stay as they are too. For the top, the north-side connections
+get 7.98 um shorter and nothing else changes. The revision's views are built
+in the same way, with ``make views REVISION=csi_reduced``.
+
+Estimates
+---------
+
+The kit's SRAM views are characterized at the typical corner only (0.7 V,
+25 C). The following figures therefore are estimates:
+
+* the power and the SRAMs' share of it, which take the specification's SRAM
+  powers and the typical Liberty's clock and leakage power;
+* the static IR drop, which follows from that power;
+* every timing path through an SRAM. We derate the SRAMs' cell delays by 10%
+  (0.90 early, 1.10 late) rather than 5%, and the sign-off marks these paths as
+  estimates. The block's worst hold, 10.2 ps at FF into an SRAM write-data pin,
+  is one of them.
+
+None of the worst port paths passes through an SRAM, so the port figures do not
+rest on the SRAM views.
 
 Hand-off views
 --------------
 
-The views for integration are GDS, a LEF abstract, Liberty timing views for the
-slow and fast corners, the final netlist, SPEF and the SDC of each mode. They
-are built from the routed database, so none exists until the block is routed,
-and they are never kept in the repository.
+``make views REVISION=csi`` (or ``csi_reduced``) builds the views from a
+revision's routed database into build/REVISION/views. They are the GDS, the
+LEF abstract, the final netlist with and without physical cells, SPEF for SS,
+TT and FF, the SDC of the functional and shift modes, and functional Liberty
+views for SS, TT and FF. ``make check-views`` holds them to the layout and to
+the sign-off run of the same layout. None of them is kept in the repository.

@@ -451,7 +451,9 @@ one row along the north side. Above them lie a strip of 6% of the height, which
 the reduced revision gives up, and under the strip a band as tall as the core
 margin, which becomes the reduced outline's own north margin. Neither holds an
 SRAM, row, tap or supply strap, so the reduced outline has the same margins as
-the base on every edge and only the north pins' wires cross the strip. Logic
+the base on every edge. Only signal wires lie in the strip: those of the north
+pins and some SRAM read-data nets that the router takes over the SRAM tops,
+which the reduced revision routes again. Logic
 fills a band along the south side, a column at each end of the row, and the
 space under the projection buffer. Estimates enter on the west edge and reports
 leave on the east, so capture and the register bridge sit in the west column,
