@@ -44,6 +44,9 @@ if {$csi_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the reset pins bypass the synchronizers
     set_case_analysis 1 [get_ports scan_mode]
+    # The tester holds both resets inactive while the chains shift. Left free, each reset port would
+    # reach every register's synchronous reset through the bypass, under the reset bound below.
+    set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 } else {
     # The flow times the functional mode with scan_en left free, so that the shift paths get hold repair
     set_case_analysis 0 [get_ports scan_mode]
@@ -123,8 +126,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core] $core_period
 # Asynchronous clocks: hold between them means nothing
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# The acknowledge level, the read data and the core reset reach clk_cfg through synchronizers,
-# so one clk_cfg period bounds them.
+# The acknowledge level reaches clk_cfg through the acknowledge synchronizer, and the read data
+# is held while it is up, so one clk_cfg period bounds them. In the flow mode the bound also covers
+# scan_en into the scan enables of the clk_cfg flops, because scan_en counts from clk_core there.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg] $cfg_period
-# Asynchronous clocks: hold between them means nothing
+# Asynchronous clocks: hold between them means nothing. This also drops the flow's hold check from
+# scan_en into clk_cfg, which scan_en reaches only between shift and capture.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
