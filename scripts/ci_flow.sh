@@ -36,6 +36,11 @@ make equivalence || failed+=(equivalence)
 step "early sign-off on the placed design"
 make early || failed+=(early)
 
+step "early sign-off of the reduced revision on the synthesized netlist"
+# CI does not place the revision: its level is held to its constraints on the netlist before scan
+signoff run signoff/csi_reduced.toml --early "$build/synth/csi_top.v" --out "$build/signoff_early_reduced" -j "$NUM_CORES" \
+    || failed+=(early-reduced)
+
 step "layout picture"
 make picture || failed+=(picture)
 

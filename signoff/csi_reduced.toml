@@ -1,0 +1,137 @@
+include = "signoff/csi.limits.toml"
+design = "design.json"
+
+# The base's final results, and those of the revision cut from them
+[vars]
+base = "build/csi/results"
+revision = "build/csi_reduced/results"
+
+# Layout views, written from the revision's final database by the flow. The netlist before scan
+# stays the base's, since the revision only buffers, sizes and swaps thresholds.
+[files]
+synth = "build/csi/synth/csi_top.v"
+def = "$revision/6_final.def"
+gds = "$revision/6_final.gds"
+
+# The revision against the base's routed layout
+# ports: the block keeps every port, with its name and direction.
+# logic: the netlist is frozen apart from buffering, sizing and threshold swaps.
+# pin_order: the north pins move down with the edge, but every pin keeps its edge and its place in
+# the order along it.
+# clock_tree: repairs are kept off the clock nets and the cells that drive them, so the tree keeps
+# its cells, places and sinks.
+# Not kept, by design: pins and outline (the die loses the north strip, and the north pins move
+# with its edge), and placement (new and resized cells are legalized around the others).
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "logic", "pin_order", "clock_tree"]
+reason = "the reduced revision is an ECO on the base's routed database: the north strip is given up and the netlist changes only by buffering, sizing and threshold swaps"
+
+# The reduced outline: 333.288 x 125.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 41667.67
+
+# A quarter of the base's standard cells may move. The base's layout holds 81,079 of them (the
+# placed_cells figure, which leaves out fill, decap and taps), and 81,079 / 4 = 20,269.
+[[goal]]
+figure = "cells_moved"
+max = 20269
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/csi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csi_shift.sdc"]
+
+# Port drivers and loads, and the budgets of the modes that the specification leaves open
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# SRAMs of the kit, with our behavioural models (the 64x256 ships none)
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Register bridge crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_level*"]
+reason = "request level of the register port, synchronized into clk_core by u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_we*", "u_cfg_bridge.held_addr*", "u_cfg_bridge.held_wdata*"]
+reason = "held fields, loaded only with a new request and read in clk_core after the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level*"]
+reason = "acknowledge level of the core, synchronized into clk_cfg by u_cfg_bridge.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data*"]
+reason = "read data, held while the acknowledge is up and captured in clk_cfg as the synchronized acknowledge is delivered"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through its own reset synchronizers, rst_core_n also in clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode takes the reset pins around the synchronizers, and the resets are held inactive while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
