@@ -68,3 +68,56 @@ and the floorplan check bounds each logic region's density for routing, so
 the figure meets its target. The worst hold path is now an SRAM write-data
 input at FF, 0.2 ps over the 10 ps uncertainty, since the hold margin of the
 flow is taken at the SRAM pin's own 50 ps requirement.
+
+
+Worst paths of run 6
+--------------------
+
+From scripts/timing_paths.tcl on run 6's final layout and extraction, one
+session a corner. Its worst setup and hold equal the sign-off's to 0.1 ps in
+every mode and corner. The next four endpoints at SS start at rpt_ready, 9 to
+10 ps behind the lane path, and that input spends its 550 ps budget before it
+enters the block.
+
+Five worst setup endpoints, func mode at SS:
+
+====  ==========  ================================================  ====================================================  =======================
+rank  slack (ps)  start point                                       end point                                             units crossed
+====  ==========  ================================================  ====================================================  =======================
+1     32.1        ``u_mac_array.gen_lane[1].u_lane.op_y_im[2]/QN``  ``u_mac_array.gen_lane[1].u_lane.part_low[2][22]/D``  u_mac_array.gen_lane[1]
+2     41.0        ``rpt_ready``                                     ``u_report_seq.head_data[7]/D``                       u_report_seq
+3     41.4        ``rpt_ready``                                     ``u_report_seq.head_data[17]/D``                      u_report_seq
+4     42.0        ``rpt_ready``                                     ``u_report_seq.spare_valid/D``                        u_report_seq
+5     42.2        ``rpt_ready``                                     ``u_report_seq.head_data[1]/D``                       u_report_seq
+====  ==========  ================================================  ====================================================  =======================
+
+In func mode at SS the worst path runs from ``u_mac_array.gen_lane[1].u_lane.op_y_im[2]/QN`` to ``u_mac_array.gen_lane[1].u_lane.part_low[2][22]/D`` with 32.1 ps of slack, and it is limited by logic depth (24 cells). Of the 1000.0 ps period it spends 63.9 ps of clock-to-output, 24 cells (4 of them buffers) with 817.5 ps, 5.8 ps of wire, 59.5 ps of clock skew against the path and 21.2 ps of setup and uncertainty. The path is the first stage of a lane's
+multiplier, from an operand register to the low partial product, so it is the
+array's own logic depth and not a wire across the lanes.
+
+Worst hold path by mode and corner:
+
+=====  ======  ==========  ============================  ====================================================  ========================================
+mode   corner  slack (ps)  start point                   end point                                             units crossed
+=====  ======  ==========  ============================  ====================================================  ========================================
+func   FF      10.2        ``u_capture.a_data[75]/QN``   ``u_chan_buf.gen_bank[2].u_sram.u_macro/wd_in[75]``   u_capture, u_chan_buf.gen_bank[2].u_sram
+func   SS      32.6        ``u_capture.a_data[107]/QN``  ``u_chan_buf.gen_bank[1].u_sram.u_macro/wd_in[107]``  u_capture, u_chan_buf.gen_bank[1].u_sram
+func   TT      20.2        ``u_capture.a_data[107]/QN``  ``u_chan_buf.gen_bank[1].u_sram.u_macro/wd_in[107]``  u_capture, u_chan_buf.gen_bank[1].u_sram
+shift  FF      10.2        ``u_capture.a_data[75]/QN``   ``u_chan_buf.gen_bank[2].u_sram.u_macro/wd_in[75]``   u_capture, u_chan_buf.gen_bank[2].u_sram
+shift  SS      32.6        ``u_capture.a_data[107]/QN``  ``u_chan_buf.gen_bank[1].u_sram.u_macro/wd_in[107]``  u_capture, u_chan_buf.gen_bank[1].u_sram
+shift  TT      20.2        ``u_capture.a_data[107]/QN``  ``u_chan_buf.gen_bank[1].u_sram.u_macro/wd_in[107]``  u_capture, u_chan_buf.gen_bank[1].u_sram
+=====  ======  ==========  ============================  ====================================================  ========================================
+
+The two paths that the architecture fixes, at SS (the SRAM's timing is a
+typical view with a 10% derate, so the read slack is an estimate):
+
+Coefficient read to each lane's operand registers, and each lane's accumulate loop:
+
+====  ======  ====  =========  ====================================================  ================================================  =========  ===============================================
+mode  corner  lane  read (ps)  SRAM pin                                              operand register                                  loop (ps)  accumulator
+====  ======  ====  =========  ====================================================  ================================================  =========  ===============================================
+func  SS      0     248.8      ``u_coef_buf.gen_set[1].u_wide.u_macro/rd_out[9]``    ``u_mac_array.gen_lane[0].u_lane.op_x_re[14]/D``  137.3      ``u_mac_array.gen_lane[0].u_lane.acc_re[34]/D``
+func  SS      1     284.9      ``u_coef_buf.gen_set[0].u_wide.u_macro/rd_out[109]``  ``u_mac_array.gen_lane[1].u_lane.op_x_re[9]/D``   187.8      ``u_mac_array.gen_lane[1].u_lane.acc_im[33]/D``
+func  SS      2     229.2      ``u_coef_buf.gen_set[0].u_wide.u_macro/rd_out[59]``   ``u_mac_array.gen_lane[2].u_lane.op_x_im[9]/D``   120.2      ``u_mac_array.gen_lane[2].u_lane.acc_re[34]/D``
+func  SS      3     217.2      ``u_coef_buf.gen_set[1].u_wide.u_macro/rd_out[69]``   ``u_mac_array.gen_lane[3].u_lane.op_x_re[9]/D``   100.9      ``u_mac_array.gen_lane[3].u_lane.acc_im[34]/D``
+====  ======  ====  =========  ====================================================  ================================================  =========  ===============================================

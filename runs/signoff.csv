@@ -4,8 +4,8 @@ csi,bench_report_latency_cycles,14238
 csi,cell_area_um2,12161.7
 csi,core_area_um2,40679.1
 csi,die_area_um2,44327.3
-csi,excepted_endpoints,28122
-csi,exceptions,10
+csi,excepted_endpoints,318
+csi,exceptions,11
 csi,hold_slack_ns,0.010247
 csi,max_delays_ns,15
 csi,period_ns,1
@@ -13,5 +13,21 @@ csi,power_mw,114.021
 csi,report_latency_at_8_lanes,7119
 csi,setup_slack_ns,0.032094
 csi,synth_cells,63946
-csi,timed_endpoints,59857
+csi,timed_endpoints,59850
 csi,wire_length_um,742825
+csi_reduced,bench_lanes,4
+csi_reduced,bench_report_latency_cycles,14238
+csi_reduced,cell_area_um2,12161.7
+csi_reduced,core_area_um2,40679.1
+csi_reduced,die_area_um2,41667.7
+csi_reduced,excepted_endpoints,318
+csi_reduced,exceptions,11
+csi_reduced,hold_slack_ns,0.010266
+csi_reduced,max_delays_ns,15
+csi_reduced,period_ns,1
+csi_reduced,power_mw,114.026
+csi_reduced,report_latency_at_8_lanes,7119
+csi_reduced,setup_slack_ns,0.032094
+csi_reduced,synth_cells,63946
+csi_reduced,timed_endpoints,59850
+csi_reduced,wire_length_um,742085
