@@ -122,12 +122,7 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each reset is asserted at once and released through its own reset synchronizers, rst_core_n also in clk_cfg"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in shift mode scan_mode takes the reset pins around the synchronizers, and the resets are held inactive while the chains shift"
+# Shift mode holds both resets inactive by case analysis, so it has no reset crossing to list
 
 # Scan
 [[inserted]]
