@@ -243,7 +243,9 @@ def main():
         report = json.loads(report_path.read_text())
         figures = report["figures"]
         source = dict(reversed(line.split()) for line in (views / "source.txt").read_text().splitlines()[1:])
-        judged = [digest for path, digest in report["inputs"].items() if path.endswith("6_final.def")]
+        # A revision's run also lists the base's DEF, the start of its frozen table
+        layout_def = os.path.normpath(os.path.join(str(arguments.layout), "6_final.def"))
+        judged = [digest for path, digest in report["inputs"].items() if os.path.normpath(path) == layout_def]
     except (OSError, ValueError, KeyError) as error:
         verdict("signoff run", False, f"cannot read {report_path} or {views}/source.txt: {error}")
         print("check_views: FAIL")
