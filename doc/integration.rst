@@ -10,8 +10,8 @@ reduced one. Port behaviour and the registers are in :doc:`interface`.
 
 Unless a table says otherwise, every figure here comes from sign-off run 6 of
 the base (runs/base_relayout.rst, commit 301367e), which gave ``SIGNOFF PASS``.
-The reduced revision has not been signed off yet, so where its figures are
-still to come this is marked in the text.
+The release run (runs/release.rst, commit e1037a9) rebuilt the same base
+layout and gave the same figures, and it signed off the reduced revision.
 
 Outline and SRAMs
 -----------------
@@ -148,7 +148,9 @@ clk_cfg   TT     168.2      165.0      177.2     12.2     9.0
 clk_cfg   FF     131.4      127.9      139.8     11.9     8.4
 ========= ====== ========== ========== ========= ======== ===================
 
-**Reduced revision: these figures will be filled in from its sign-off run.**
+The reduced revision keeps the tree and every register in place, and its
+figures in the release run are the same to 0.1 ps: mean clk_core arrival
+335.6 ps at SS, 240.5 at TT and 186.4 at FF, and port skew 12.7 ps at SS.
 
 The sign-off limits on port skew are 50 ps for clk_core and 200 ps for clk_cfg.
 The worst clock-pin slew is 27.7 ps at TT, against 60 ps. The clocks are
@@ -210,7 +212,10 @@ The tightest is the setup of rpt_ready at SS, through to the report
 sequencer's head register. The est_ready and rpt_valid outputs are worst from
 the core reset synchronizer, which gates them.
 
-**Reduced revision: its port slack will be filled in from its sign-off run.**
+In the reduced revision the worst setup (+32.1 ps at SS) and hold (+10.3 ps
+at FF) are those of the base. Only the north pins' nets were routed again, so
+the scan ports' shift-mode setup moves from +5.36 to +5.32 ns at SS; the
+register port's slack is not listed separately for the revision.
 
 The top sees the block through the Liberty views, where every time counts from
 the clock edge at the block's clock pin. The ranges below are over each
@@ -307,7 +312,7 @@ and 5.3 mW for the 64x256 (2.8 mW). The activity comes from a simulation
 without cell delays, so glitch power is not included. The whole block draws
 2.0 mW of leakage, and the SRAMs have 1.9 mW of it.
 
-**Reduced revision: its power will be filled in from its sign-off run.**
+The reduced revision draws the same 114.0 mW at the workload (release run).
 
 Static IR drop
 --------------
@@ -335,7 +340,8 @@ supply along its length. If the chip feeds the straps at only a few points,
 the block's drop will be larger than the table shows, and the chip's
 analysis should then include the block's grid.
 
-**Reduced revision: its IR drop will be filled in from its sign-off run.**
+The reduced revision's drop is the same, 1.02% on VDD and 0.82% on VSS
+(release run), because its grid and supply pins are the base's.
 
 What the reduced revision changes
 ---------------------------------
@@ -351,9 +357,10 @@ SRAM read-data nets, are routed again inside the reduced outline.
 
 The netlist changes only by buffering, sizing and threshold swaps, and the
 clock tree keeps its cells, places and sinks. At most a quarter of the base's
-81,079 standard cells may move. The reduced netlist must be proved equal to
-the base's with scan_en and scan_mode free (``make equivalence-revision``), so
-the scan chains stay as they are too. For the top, the north-side connections
+81,079 standard cells may move. The reduced netlist is proved equal to the
+base's with scan_en and scan_mode free (``make equivalence-revision``, 57,825
+points in the release run), so the scan chains stay as they are too. In the
+release the stage changed no cell and routed 305 nets again. For the top, the north-side connections
 get 7.98 um shorter and nothing else changes. The revision's views are built
 in the same way, with ``make views REVISION=csi_reduced``.
 

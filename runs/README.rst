@@ -11,10 +11,10 @@ run                 commit     stage reached      WNS (ps)   TNS (ns)   hold    
                                                                         (ps)                   (um2)
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 first_synthesis     33ac2f5    synthesis, 8 and   -12 / -15  --         --      --       --    30,663 /
-                               4 lanes            (estimate)                                  28,376 with
-                                                                                              SRAMs
+                               4 lanes            (estimate)                                   28,376 with
+                                                                                               SRAMs
 trial placement     7b1410c    global placement,  -407       -83.0      --      --       --    11,244
-                               305 x 128 um       (no repair)
+                               305 x 128 um       no repair
 place3              7a0526c    placement,         +38.6      0          -91.8   --       --    11,371
                                339 x 136 um                             (ideal)
 run 5 (so_full)     7a0526c    GDS, whole         +25.7      0          +12.9   all free 282   11,993
@@ -32,6 +32,10 @@ run 5, new outline  a1b0331    GDS, whole         +36.6      0          +7.6    
                                drop 25.6%
 run 6, new outline  301367e    GDS, whole         +32.1      0          +10.2   all free 0     12,162
                                sign-off: PASS
+release, base       e1037a9    GDS, release       +32.1      0          +10.2   all free 0     12,162
+                               sign-off: PASS
+release, reduced    e1037a9    GDS, release       +32.1      0          +10.3   all free 0     12,162
+                               sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -45,4 +49,5 @@ The records:
 * ``mutants.rst``: surviving mutants and the tests added for them
 * ``freeze_signoff.rst``: the whole sign-off runs at the frozen outline
 * ``base_relayout.rst``: the base at the outlines fixed again for the reduced revision
-* ``signoff.csv``: the sign-off command's record of the last whole run
+* ``release.rst``: release 1.0 of both revisions
+* ``signoff.csv``: the sign-off command's record of each level

@@ -45,8 +45,8 @@ checks passed on the same layout (check-floorplan, check-util, check-scan,
 check-reset, check-clock-tree).
 
 ============================ ============ ============ =========================
-figure                       run 4        run 6        note
-                             (old outline)
+figure                       run 4, old   run 6        note
+                             outline
 ============================ ============ ============ =========================
 setup slack, func, SS        +33.4 ps     +32.1 ps     shift mode +5.36 ns
 hold slack, worst            +13.5 ps     +10.2 ps     FF, an SRAM write-data pin
