@@ -27,3 +27,6 @@ REVISION_EQUIVALENCE = tools/revision_equivalence.sh
 # Gate-level simulations: tools/scan_shift_sim.sh and tools/reset_sim.sh read the simulator and the
 # layout tool from these
 GATE_SIM_ENV = POPPY=$(POPPY) LAYPNR=$(LAYPNR)
+
+# Functional ECO: the netlist update that flow/eco.tcl sources on the routed database
+ECO_UPDATE_HOOK = tools/eco_update.tcl
