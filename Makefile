@@ -42,7 +42,7 @@ $(BUILD)/rtl_files.f: design.json
 	mkdir -p $(BUILD)
 	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(["+incdir+" + folder for folder in design["inc"]] + design["files"]))' > $@
 
-$(SYNTH_NETLIST): $(RTL_LIST) $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/dev/null)) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_LIST) $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/dev/null)) $(FLOW_SDC) constraints/csi.sdc tools/synth.tcl
 	mkdir -p $(BUILD)/synth
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
 	    || (tail -20 $(BUILD)/synth/synth.log; exit 1)
@@ -280,3 +280,4 @@ picture-reduced:
 pin-list:
 	python3 scripts/pin_list.py $(FINAL_DEF) --title "Pins of the base outline" --out doc/pins_base.rst
 	python3 scripts/pin_list.py $(REDUCED_DEF) --title "Pins of the reduced outline" --out doc/pins_reduced.rst
+include eco/eco1.mk

@@ -127,7 +127,15 @@ address name            access fields
 
 SHAPE, SELECT and WEIGHT are shadow registers. Their reset values are given in
 the specification, and they read back what was written. The active set changes
-only at a successful commit.
+only at a successful commit. A commit succeeds when every field is in range and
+each of the 18 shadow registers has been written since the last core reset.
+Otherwise it sets ``commit_error`` and keeps the active set. After a core reset
+software must therefore write SHAPE, SELECT and all 16 weights before it
+commits.
+
+In release 1.0 the commit checks only the ranges, so a commit after a core
+reset accepts any shadow register left at its reset value (see Configured flag
+in :doc:`specification`). ECO 1 adds the written flags.
 
 Register-port handshake
 -----------------------
@@ -158,6 +166,15 @@ rst_cfg_n during a request                     the request executes at most
                                                written, or not at all
 rst_core_n before the acknowledge is delivered the request executes again
                                                after the reset
+rst_core_n between a commit's execution and    the commit executes again on the
+its acknowledge                                reset state and is refused:
+                                               STATUS reads 0x001, the active
+                                               set keeps its reset values and
+                                               the next report is discarded
+rst_core_n between shadow writes and a commit  the commit is refused
+                                               (``commit_error``) unless every
+                                               shadow register was written
+                                               again after the reset
 rst_core_n after the acknowledge is delivered  the request does not execute
                                                again
 ============================================== ===============================

@@ -41,7 +41,8 @@ Normal operation
 
 Software writes the configuration fields and the 16 combiner weights into shadow
 registers and then writes the commit register. The commit checks all ranges
-together. If every field is legal, the whole set, weights included, is copied to
+together, and it checks that every shadow register has been written since the
+last core reset. If both hold, the whole set, weights included, is copied to
 the active configuration and the block becomes configured. Otherwise the old
 active set is kept and the sticky ``commit_error`` bit is set.
 
@@ -243,7 +244,8 @@ Configuration and contexts
 --------------------------
 
 The commit copies the shadow set to the active set only when every range in the
-notation table holds. A report's context takes the active set, weights included,
+notation table holds and every shadow register has been written since the last
+core reset (see Configured flag). A report's context takes the active set, weights included,
 at the edge that accepts its first beat. A commit executed at that same edge
 takes effect one cycle later, so that report gets the old set.
 
@@ -271,9 +273,35 @@ Configured flag
 A core reset clears the configured flag, and a successful commit sets it. A
 report whose first beat arrives while the flag is clear is accepted beat by beat
 and discarded at its ``est_last``, and the sticky ``unconfigured`` status bit is
-set. This keeps reset values from ever producing a report. Shadow and active
-registers reset to P = 32, N3 = 38, L = 4, d = 1, R = 4, M = 4, W = 8, K0 = 32 and
-all weights zero.
+set. Shadow and active registers reset to P = 32, N3 = 38, L = 4, d = 1, R = 4,
+M = 4, W = 8, K0 = 32 and all weights zero.
+
+Each of the 18 shadow registers (SHAPE, SELECT and WEIGHT0 to WEIGHT15) has a
+written flag. A write to the register sets it, and a core reset clears it. A
+commit succeeds only while all 18 flags are set, so after a core reset software
+must write the whole shadow set again before it commits. Reset values, or a mix
+of reset values and values written before the reset, therefore never reach the
+active set, and never produce a report. The flags stay set after a successful
+commit, so a later change of one field needs only that register and a commit.
+
+Two sequences show the rule at work.
+
+* A commit is executed, and rst_core_n is asserted before cfg_ack rises. The
+  bridge presents the commit again after the reset, on the reset state. No flag
+  is set, so the commit is refused, and cfg_ack then rises with STATUS reading
+  0x001 (``commit_error``, not configured) and ACTIVE_SHAPE reading the reset
+  value 0x0414_2620. The next report is discarded, which sets ``unconfigured``
+  (STATUS 0x005) and counts one discarded report in COUNT.
+* SHAPE and SELECT are written, the core is reset, and the weights are written
+  and committed. SHAPE and SELECT were not written after the reset, so the
+  commit is refused in the same way.
+
+Release 1.0 has no written flags. Its commit checks only the ranges, and the
+reset shadow set is legal, so in the first sequence the repeated commit
+succeeds: STATUS reads 0x100 (configured), ACTIVE_SHAPE reads 0x0414_2620, and
+the next 32-port, 38-unit report is sent, computed with all-zero combiners. In
+the second sequence it commits the reset SHAPE and SELECT with the new weights.
+ECO 1 adds the flags.
 
 Errors
 ------
@@ -281,7 +309,10 @@ Errors
 =============================== ============================================
 event                           response
 =============================== ============================================
-illegal commit                  active set kept, ``commit_error`` set
+commit with a field out of      active set kept, ``commit_error`` set
+range, or with a shadow
+register not written since the
+core reset
 report with count != P x N3     report dropped at est_last, ``frame_error`` set
 beats past P x N3               accepted, not written (no half is overrun)
 report while unconfigured       report discarded at est_last, ``unconfigured``
@@ -359,10 +390,11 @@ reset      effect
 ========== ==================================================================
 rst_core_n est_ready and rpt_valid fall at once. Contexts, capture, array,
            sequencer, registers and counters clear, and the configured flag
-           clears. A report being sent is cut, and the next report starts
-           with rpt_first. cfg_ack is held low in clk_cfg. A request whose
-           acknowledge was not yet delivered executes once more after the
-           reset, on the reset state.
+           and the shadow registers' written flags clear. A report being sent
+           is cut, and the next report starts with rpt_first. cfg_ack is held
+           low in clk_cfg. A request whose acknowledge was not yet delivered
+           executes once more after the reset, on the reset state, where a
+           commit is refused.
 rst_cfg_n  cfg_ack falls at once and the request register clears, so the
            core sees the request fall. The held address, write flag and
            data have no reset and keep their values. Core registers do not
