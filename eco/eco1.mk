@@ -9,7 +9,7 @@ ECO1_NETLIST  = $(ECO1)/synth/csi_top.v
 ECO1_DESIGN   = signoff/csi_eco1.json
 ECO1_ROUNDS  ?= 3
 
-.PHONY: eco1-source eco1-synth eco1 eco1-base eco1-reduced
+.PHONY: eco1-source eco1-synth eco1
 
 # Patched copy of the RTL, bench and model
 $(ECO1_SOURCE)/patched: eco/eco1.patch $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/dev/null)) tb/csi_tb.sv $(wildcard model/*.py)
@@ -67,8 +67,69 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco1: $(ECO_RESULTS)/6_final.gds
 
-eco1-base:
-	$(MAKE) --no-print-directory eco1 ECO_REVISION=csi
 
-eco1-reduced:
-	$(MAKE) --no-print-directory eco1 ECO_REVISION=csi_reduced
+# Own checks of an ECO layout
+ECO_V   = $(ECO_RESULTS)/6_final.v
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+
+.PHONY: eco1-equivalence eco1-equivalence-bad eco1-floorplan eco1-util eco1-clock-tree eco1-scan eco1-reset
+
+# Two proofs: the ECO netlist against the patched RTL with scan held, and against the start
+# netlist with scan free once the added registers are held at their written value, which leaves
+# every compare point of the start netlist to match.
+eco1-equivalence:
+	$(EQUIVALENCE) $(ECO1)/rtl_files.f $(ECO1_NETLIST) $(ECO_V) $(ECO1)/synth/stages $(ECO_BUILD)/equivalence_rtl
+	python3 scripts/eco_bridge.py $(ECO_V) $(ECO_BUILD)/target.json $(ECO_BUILD)/held.v
+	NUM_CORES=$(NUM_CORES) $(REVISION_EQUIVALENCE) $(ECO_START)/6_final.v $(ECO_BUILD)/held.v $(ECO_BUILD)/equivalence_start
+
+# The second proof on a netlist with two scan inputs swapped outside the change: it must fail
+eco1-equivalence-bad:
+	python3 scripts/eco_bridge.py $(ECO_V) $(ECO_BUILD)/target.json $(ECO_BUILD)/held.v
+	NUM_CORES=$(NUM_CORES) tests/cases/revision_faults/run_equivalence.sh $(ECO_START)/6_final.v $(ECO_BUILD)/held.v $(ECO_BUILD)/equivalence_faults
+
+# The base's ECO keeps the floorplan targets; the reduced revision's keeps its base's places
+eco1-floorplan:
+ifeq ($(ECO_REVISION),csi)
+	FLOORPLAN_STAGE=final DEF_FILE=$(ECO_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(ECO_BUILD)/reports/check_floorplan.txt 2>&1 || true
+	grep -E '^(ok|FAIL|note|floorplan)' $(ECO_BUILD)/reports/check_floorplan.txt
+	grep -q '^floorplan check: PASS' $(ECO_BUILD)/reports/check_floorplan.txt
+else
+	BASE=$(FINAL_DEF) REVISION=$(ECO_DEF) OPENROAD=$(OPENROAD) $(OPENROAD) -exit -no_init -no_splash scripts/check_revision.tcl \
+	    > $(ECO_BUILD)/reports/check_revision.txt 2>&1 || true
+	grep -E '^(ok|FAIL|revision check)' $(ECO_BUILD)/reports/check_revision.txt
+	grep -q '^revision check: PASS' $(ECO_BUILD)/reports/check_revision.txt
+endif
+
+eco1-util:
+	LAYOUT=$(ECO_DEF) $(OPENROAD) -exit -no_init scripts/check_util.tcl
+
+eco1-clock-tree:
+	LAYOUT=$(ECO_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
+
+eco1-scan:
+	$(GATE_SIM_ENV) tools/scan_shift_sim.sh $(ECO_ODB) $(ECO_BUILD)/scan_shift
+
+eco1-reset:
+	$(GATE_SIM_ENV) tools/reset_sim.sh $(ECO1_NETLIST) $(ECO_BUILD)/reset_synth
+	$(GATE_SIM_ENV) tools/reset_sim.sh $(ECO_ODB) $(ECO_BUILD)/reset_final
+
+# Parts of make signoff for each ECO revision: eco1-base-CHECK and eco1-reduced-CHECK
+ECO1_CHECKS = equivalence equivalence-bad floorplan util clock-tree scan reset
+
+define eco1_parts
+.PHONY: $(1) signoff-$(1) views-$(1) check-views-$(1) $(foreach check,$(ECO1_CHECKS),$(1)-$(check))
+$(1):
+	$$(MAKE) --no-print-directory eco1 ECO_REVISION=$(2)
+signoff-$(1):
+	signoff run signoff/$(2)_eco1.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
+views-$(1):
+	$$(MAKE) --no-print-directory views REVISION=$(2)_eco1
+check-views-$(1):
+	$$(MAKE) --no-print-directory check-views REVISION=$(2)_eco1
+$(foreach check,$(ECO1_CHECKS),$(1)-$(check)):
+	$$(MAKE) --no-print-directory eco1-$$(patsubst $(1)-%,%,$$@) ECO_REVISION=$(2)
+endef
+
+$(eval $(call eco1_parts,eco1-base,csi))
+$(eval $(call eco1_parts,eco1-reduced,csi_reduced))

@@ -2,6 +2,12 @@
 # DEF_FILE=placed.def [CONFIG=flow/config.mk] openroad -exit -no_init scripts/check_floorplan.tcl
 # Prints one line per item and ends with 'floorplan check: PASS' or 'floorplan check: FAIL'.
 set def_file $::env(DEF_FILE)
+# placed (the default) or final: a final layout's utilization is judged by check_util.tcl, which
+# holds it to the target as a floor, and its regions are counted without fill and decap
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+    error "FLOORPLAN_STAGE is $stage, not placed or final"
+}
 set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 source flow/netlist_query.tcl
 
@@ -394,9 +400,13 @@ foreach inst $macros {
 set reduced_core_area [expr {[um [$core dx]] * ($reduced_core_top - [um [$core yMin]])}]
 set free_area [expr {$reduced_core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict utilization [expr {$utilization <= [setting CSI_UTILIZATION_TARGET]}] \
-    [format "%.1f%% in the reduced outline (%.0f um2 of cells and taps over %.0f um2 of its core outside the macros), at most the final target of %s%%" \
-        $utilization $cell_area $free_area [setting CSI_UTILIZATION_TARGET]]
+if {$stage eq "placed"} {
+    verdict utilization [expr {$utilization <= [setting CSI_UTILIZATION_TARGET]}] \
+        [format "%.1f%% in the reduced outline (%.0f um2 of cells and taps over %.0f um2 of its core outside the macros), at most the final target of %s%%" \
+            $utilization $cell_area $free_area [setting CSI_UTILIZATION_TARGET]]
+} else {
+    puts [format "note utilization                 %.1f%% in the reduced outline, judged by check_util.tcl on a final layout" $utilization]
+}
 set slvt_share [expr {$logic_cells ? 100.0 * $slvt / $logic_cells : 0.0}]
 verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% of %d cells, limit 32%%" $slvt_share $logic_cells]
 
@@ -419,6 +429,7 @@ foreach region $regions {
     }
     set used 0.0
     foreach inst $cells {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set used [expr {$used + [overlap [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $x0 $y0 $x1 $y1]}]
     }
