@@ -198,8 +198,22 @@ function:
 lanes8:
 	scripts/bench_lanes8.sh $(BUILD)/lanes8
 
+# The bench with the RTL's assertions evaluated, on the release and on ECO 1, and on a planted
+# violation, where it must fail
+.PHONY: bench-assertions bench-assertions-bad function-eco1
+
+bench-assertions: eco1-source
+	scripts/bench_assertions.sh design.json $(BUILD)/bench_assertions
+	scripts/bench_assertions.sh $(ECO1_DESIGN) $(ECO1)/bench_assertions
+
+bench-assertions-bad:
+	tests/cases/assertion_fault/run.sh $(BUILD)/assertion_fault
+
+function-eco1: eco1-source
+	signoff run signoff/csi_eco1.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(ECO1)/signoff_function
+
 # What CI runs
-ci: model-test cases-check function lanes8 ci-flow
+ci: model-test cases-check function function-eco1 bench-assertions bench-assertions-bad lanes8 ci-flow
 
 # Own checks of what the sign-off command does not measure, on the final layout, each with its
 # planted faults
