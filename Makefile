@@ -139,13 +139,17 @@ SIGNOFF_FLAGS ?=
 BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
     check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced
+ECO1_PARTS     = $(foreach revision,eco1-base eco1-reduced,$(revision) signoff-$(revision) \
+    $(foreach check,$(ECO1_CHECKS),$(revision)-$(check)) views-$(revision) check-views-$(revision))
 SIGNOFF_PARTS  = gds pictures signoff-base $(BASE_CHECKS) views-base check-views-base \
-    reduced picture-reduced signoff-reduced $(REDUCED_CHECKS) views-reduced check-views-reduced
+    reduced picture-reduced signoff-reduced $(REDUCED_CHECKS) views-reduced check-views-reduced \
+    eco1-synth $(ECO1_PARTS) bench-assertions bench-assertions-bad
 
 .PHONY: signoff signoff-base signoff-reduced views-base views-reduced check-views-base check-views-reduced
 
 signoff:
-	rm -rf $(BUILD) $(REDUCED) build/signoff/csi build/signoff/csi_reduced
+	rm -rf $(BUILD) $(REDUCED) build/eco1 build/csi_eco1 build/csi_reduced_eco1 \
+	    build/signoff/csi build/signoff/csi_reduced build/signoff/csi_eco1 build/signoff/csi_reduced_eco1
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "== $$part ($$(date +%H:%M:%S))"; \

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it. The
 worked concrete cases through it and reported only faults they could show. A
 second reading of the plan against the requirements found five more cases
 (SR-1 to SR-5), and a reading of the reduced revision's plan and the hand-off
-against the signed-off base as built found eight (RR-1 to RR-8). Each row gives the failing case, its severity, the fix that is now
+against the signed-off base as built found eight (RR-1 to RR-8). A reading of
+release 1.0 found one functional defect and two hand-off weaknesses (EC-1 to
+EC-3), fixed by ECO 1 and in the shift-mode constraints. Each row gives the failing case, its severity, the fix that is now
 in the specification, and the test or run that covers it. A test named here is a
 run of the top-level testbench, listed in the Runs section of the
 document Top-level testbench, unless the row says otherwise.
@@ -225,3 +227,32 @@ Findings
      - make signoff runs every part for both revisions, collects the failures
        and fails at the end.
      - the release run (runs/release.rst)
+   * - EC-1
+     - A commit executed just before a core reset is presented again after it
+       and succeeds on the reset shadow set, so STATUS reads 0x100 and a
+       32 x 38 frame gives a report with all-zero combiners. A configuration
+       split by a core reset commits reset values mixed with new ones.
+     - high
+     - ECO 1: a written flag per shadow register, cleared by a core reset, and
+       a commit succeeds only with all 18 set (18 flops and 17 gates, on both
+       routed databases by flow/eco.tcl).
+     - commit_reset (ECO 1 bench; fails on 1.0, runs/eco1.rst), reset_bridge
+       with the new expectation; make eco1-base-equivalence and
+       eco1-reduced-equivalence; sign-off of csi_eco1 and csi_reduced_eco1
+   * - EC-2
+     - The sign-off's bench build and the documented local command compile
+       the RTL without its assertions, so none is ever evaluated.
+     - medium
+     - scripts/bench_assertions.sh builds the bench with assertions evaluated
+       and plays every run, for 1.0 and for ECO 1.
+     - make bench-assertions in CI; make bench-assertions-bad (a planted
+       channel-buffer bank conflict must fail it)
+   * - EC-3
+     - Both sign-off modes held scan_en constant, so its tree and capture at
+       the test clock were timed only in the flow mode, which sign-off does
+       not judge.
+     - medium
+     - Shift mode leaves scan_en free on the scan ports' 4 ns budget, timed
+       against each clock whose flops it reaches.
+     - shift-mode timing of the sign-off of all four configurations, with the
+       exceptions counted again (constraints/README.rst)

@@ -9,6 +9,10 @@ ECO1_NETLIST  = $(ECO1)/synth/csi_top.v
 ECO1_DESIGN   = signoff/csi_eco1.json
 ECO1_ROUNDS  ?= 3
 
+# Hold margin of the ECO's repair in ps: under the start layouts' worst hold, so that only paths
+# that the ECO made are padded
+ECO1_HOLD_MARGIN ?= 10
+
 .PHONY: eco1-source eco1-synth eco1
 
 # Patched copy of the RTL, bench and model
@@ -48,7 +52,8 @@ ECO_FLOW = $(FLOW) \
     CSI_ECO_START=$(ECO_START)/6_final.odb \
     CSI_ECO_NETLIST=$(ECO_BUILD)/target.v \
     CSI_ECO_UPDATE_HOOK=$(ECO_UPDATE_HOOK) \
-    CSI_ECO_ROUNDS=$(ECO1_ROUNDS)
+    CSI_ECO_ROUNDS=$(ECO1_ROUNDS) \
+    CSI_ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
 
 # Target netlist: the patched netlist with the revision's cells and chains
 $(ECO_BUILD)/target.v: $(ECO1_NETLIST) $(ECO_START)/6_final.v scripts/eco_netlist.py

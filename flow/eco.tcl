@@ -30,6 +30,9 @@ proc report_corners {stage} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# Hold is held to a margin, in ps, that the start layout meets everywhere, so that only paths
+# that the ECO made are padded, and padded clear of the few ps by which this stage's extraction
+# and sign-off's differ
 proc timing_met {} {
     if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
         return 0
@@ -38,7 +41,7 @@ proc timing_met {} {
         return 0
     }
     foreach corner {slow fast} {
-        if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+        if {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12 < $::env(CSI_ECO_HOLD_MARGIN)} {
             return 0
         }
     }
@@ -165,6 +168,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_corners start
+if {![timing_met]} {
+    error "the start layout misses timing or the hold margin of $::env(CSI_ECO_HOLD_MARGIN) ps"
+}
 
 # Start state
 set start_cells {}
@@ -381,7 +387,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         global_route -start_incremental
         repair_design -verbose
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_options -verbose
-        repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_options -verbose
+        repair_timing -hold -hold_margin $::env(CSI_ECO_HOLD_MARGIN) -hold_missed_only {*}$repair_options -verbose
         set changed {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
