@@ -143,7 +143,7 @@ ECO1_PARTS     = $(foreach revision,eco1-base eco1-reduced,$(revision) signoff-$
     $(foreach check,$(ECO1_CHECKS),$(revision)-$(check)) views-$(revision) check-views-$(revision))
 SIGNOFF_PARTS  = gds pictures signoff-base $(BASE_CHECKS) views-base check-views-base \
     reduced picture-reduced signoff-reduced $(REDUCED_CHECKS) views-reduced check-views-reduced \
-    eco1-synth $(ECO1_PARTS) bench-assertions bench-assertions-bad
+    eco1-synth eco1-on-release $(ECO1_PARTS) bench-assertions bench-assertions-bad
 
 .PHONY: signoff signoff-base signoff-reduced views-base views-reduced check-views-base check-views-reduced
 

@@ -119,6 +119,11 @@ eco1-reset:
 	$(GATE_SIM_ENV) tools/reset_sim.sh $(ECO1_NETLIST) $(ECO_BUILD)/reset_synth
 	$(GATE_SIM_ENV) tools/reset_sim.sh $(ECO_ODB) $(ECO_BUILD)/reset_final
 
+# The ECO bench's commit_reset run on the release 1.0 RTL, where its two cases must fail
+.PHONY: eco1-on-release
+eco1-on-release:
+	tests/cases/eco1_on_release/run.sh $(ECO1)/on_release
+
 # Parts of make signoff for each ECO revision: eco1-base-CHECK and eco1-reduced-CHECK
 ECO1_CHECKS = equivalence equivalence-bad floorplan util clock-tree scan reset
 

@@ -134,7 +134,7 @@ diff -ruN a/tb/csi_tb.sv b/tb/csi_tb.sv
      endcase
    endtask
  
-@@ -1323,6 +1335,160 @@
+@@ -1323,6 +1335,169 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -278,24 +278,33 @@ diff -ruN a/tb/csi_tb.sv b/tb/csi_tb.sv
 +    $display("each written flag on its own, and a change of SELECT alone: passed");
 +  endtask
 +
++  // +part=caught, split or flags plays one part alone; all three by default
 +  task automatic test_commit_reset();
 +    int last_edge;
++    string part;
++    if (!$value$plusargs("part=%s", part))
++      part = "all";
++    if (part != "all" && part != "caught" && part != "split" && part != "flags")
++      fail($sformatf("unknown part %s", part));
 +    load_case(case_list);
 +    require_uniform_case();
 +    configure();
 +
 +    last_edge = int'($floor((2.0 * cfg_period - 0.6 * core_period) / core_period));
-+    for (int edges = 4; edges <= last_edge; edges++)
-+      commit_caught_by_reset(edges, 2 * (edges - 4));
-+    reset_between_writes_and_commit(4);
-+    each_written_flag();
++    if (part == "all" || part == "caught")
++      for (int edges = 4; edges <= last_edge; edges++)
++        commit_caught_by_reset(edges, 2 * (edges - 4));
++    if (part == "all" || part == "split")
++      reset_between_writes_and_commit(4);
++    if (part == "all" || part == "flags")
++      each_written_flag();
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
    // Main
  
    initial begin
-@@ -1395,6 +1561,10 @@
+@@ -1395,6 +1570,10 @@
          test_reset_phase();
        end
        "reset_bridge": test_reset_bridge();
