@@ -62,9 +62,9 @@ def main():
 
     def source(net):
         for _ in range(len(scan_source) + 1):
-            if net not in scan_source:
+            if behind(net) not in scan_source:
                 return net
-            net = scan_source[net]
+            net = scan_source[behind(net)]
         fail(f"scan loop through {net}")
 
     # Repair may have put buffers between an added register and the next scan input
