@@ -40,8 +40,8 @@ if {$csi_mode eq "func"} {
     # Functional mode: the reset synchronizers drive the resets
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$csi_shift} {
-    # Shift mode: every scan flop takes its scan input
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode leaves scan_en free, so that shift, the scan_en tree and capture are all timed at
+    # the test clock. Its budget is set with the scan ports below.
     # Shift mode: the reset pins bypass the synchronizers
     set_case_analysis 1 [get_ports scan_mode]
     # The tester holds both resets inactive while the chains shift. Left free, each reset port would
@@ -101,6 +101,14 @@ set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[16]}]
+if {$csi_shift} {
+    # scan_en reaches the flops of both clocks, so it is timed against each on the shift budget.
+    # Counted from one clock into the other clock's flops it is bounded as a crossing below.
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$cfg_outside -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+}
 if {$csi_mode eq "flow"} {
     # scan_en counts from clk_core; its paths into clk_cfg are then bounded as a crossing below.
     set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
@@ -121,15 +129,44 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}] $re
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Register bridge crossings
+# In shift mode scan_en starts from both clocks, so there the bridge bounds start at the registers
+# and scan_en gets bounds of its own below.
+set cfg_launch [get_clocks clk_cfg]
+set core_launch [get_clocks clk_core]
+if {$csi_shift} {
+    set cfg_launch [all_registers -clock clk_cfg]
+    set core_launch [all_registers -clock clk_core]
+}
 # The request level and the held fields reach clk_core through the request synchronizer,
 # so one clk_core period bounds their skew.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core] $core_period
+set_max_delay -ignore_clock_latency -from $cfg_launch -to [get_clocks clk_core] $core_period
 # Asynchronous clocks: hold between them means nothing
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_false_path -hold -from $cfg_launch -to [get_clocks clk_core]
 # The acknowledge level reaches clk_cfg through the acknowledge synchronizer, and the read data
 # is held while it is up, so one clk_cfg period bounds them. In the flow mode the bound also covers
 # scan_en into the scan enables of the clk_cfg flops, because scan_en counts from clk_core there.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg] $cfg_period
+set_max_delay -ignore_clock_latency -from $core_launch -to [get_clocks clk_cfg] $cfg_period
 # Asynchronous clocks: hold between them means nothing. This also drops the flow's hold check from
 # scan_en into clk_cfg, which scan_en reaches only between shift and capture.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from $core_launch -to [get_clocks clk_cfg]
+
+# scan_en between the clocks in shift mode
+if {$csi_shift} {
+    # Scan enables of each clock. The exceptions name them with -to rather than -through scan_en,
+    # because the timer's search through a start port finds nothing after an unfiltered search,
+    # which leaves the exceptions uncounted. Every clock gate is on clk_core, and all_registers
+    # leaves the gates out.
+    set core_enables [get_pins -of_objects [concat [all_registers -clock clk_core] [get_cells -filter "ref_name =~ ICG*" *]] -filter "name == SE"]
+    set cfg_enables [get_pins -of_objects [all_registers -clock clk_cfg] -filter "name == SE"]
+    # scan_en counted from clk_cfg also reaches the scan enables of the clk_core flops and clock gates,
+    # which are timed against clk_core above. A path between the clocks must keep a bound, so this
+    # copy of them gets one shift period.
+    set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to $core_enables $core_period
+    # Asynchronous clocks: hold between them means nothing
+    set_false_path -hold -from [get_clocks clk_cfg] -to $core_enables
+    # In the same way scan_en counted from clk_core reaches the scan enables of the clk_cfg flops,
+    # which are timed against clk_cfg above, and this copy gets one shift period.
+    set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $cfg_enables $cfg_period
+    # Asynchronous clocks: hold between them means nothing
+    set_false_path -hold -from [get_clocks clk_core] -to $cfg_enables
+}
