@@ -258,15 +258,27 @@ number of inversions, so their scan_out gives the complement of the bits
 shifted in.
 
 ====================================== ======== ===== ===============
-chains                                 clock    flops scan_out
+chains, release 1.0                    clock    flops scan_out
 ====================================== ======== ===== ===============
 0, 1, 3, 4, 6, 8, 9, 11, 12, 14        clk_core 861   inverted
 2, 5, 7, 10, 13, 15                    clk_core 862   not inverted
 16                                     clk_cfg  80    not inverted
 ====================================== ======== ===== ===============
 
+ECO 1 adds two flops to each of chains 0, 3, 4, 6, 8, 11, 12 and 14 and one
+to chains 1 and 9, so in both ECO revisions the chains are as follows.
+
+====================================== ======== ===== ===============
+chains, ECO 1                          clock    flops scan_out
+====================================== ======== ===== ===============
+0, 3, 4, 6, 8, 11, 12, 14              clk_core 863   inverted
+1, 2, 5, 7, 9, 10, 13, 15              clk_core 862   not inverted
+16                                     clk_cfg  80    not inverted
+====================================== ======== ===== ===============
+
 The lengths and polarities come from the project's scan shift simulation
-(``make check-scan``) on the layout of sign-off run 6, which passed.
+(``make check-scan`` and ``make eco1-base-scan``), which passed on each
+layout.
 
 For test, scan_mode is held high. It takes the reset pins around the reset
 synchronizers, so the tester drives each domain's reset directly. To shift,
@@ -274,17 +286,17 @@ scan_en is raised, both clocks run at 10 ns, and rst_core_n and rst_cfg_n are
 held high (inactive) for the whole shift. In functional use, scan_en and scan_mode must
 be tied low.
 
-Neither sign-off mode times scan_en itself, because it is a constant in each.
-The layout flow constrains its buffer tree to four clk_core periods, less a
-200 ps input budget, so the tester should change scan_en at least 4 ns before
-the next clock edge.
+The sign-off's shift mode leaves scan_en free, with the scan ports' budget of
+4 ns against each clock at 10 ns, so its buffer tree, the shift paths and
+capture at the test clock are timed at every corner. The tester must therefore
+change scan_en within 4 ns of the clock edge it is launched from, with a
+hold of 0 ns. The layout flow builds the tree for four clk_core periods.
 
 No shift-mode Liberty view is shipped, because a shift view written at SS gave
-the same scan_in and scan_out arcs as the functional view. The top's
-shift-mode timing must time the clock gates with their test enable held at 1.
-A timer that reads the kit's sequential Liberty as shipped passes no rising
-edge through such a gate and leaves its registers untimed. The sign-off drops
-the condition on the gate's clock arc, and the top must do the same.
+the same scan_in and scan_out arcs as the functional view. A top that holds
+scan_en at 1 in its own shift timing must time the clock gates with their test
+enable held at 1. A timer that reads the kit's sequential Liberty as shipped
+passes no rising edge through such a gate and leaves its registers untimed.
 
 Power
 -----
