@@ -165,8 +165,11 @@ if {$csi_shift} {
     # Asynchronous clocks: hold between them means nothing
     set_false_path -hold -from [get_clocks clk_cfg] -to $core_enables
     # In the same way scan_en counted from clk_core reaches the scan enables of the clk_cfg flops,
-    # which are timed against clk_cfg above, and this copy gets one shift period.
-    set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $cfg_enables $cfg_period
-    # Asynchronous clocks: hold between them means nothing
-    set_false_path -hold -from [get_clocks clk_core] -to $cfg_enables
+    # which are timed against clk_cfg above, and this copy gets one shift period. The netlist before
+    # scan has no such enable, since no clock gate is on clk_cfg.
+    if {[llength $cfg_enables]} {
+        set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $cfg_enables $cfg_period
+        # Asynchronous clocks: hold between them means nothing
+        set_false_path -hold -from [get_clocks clk_core] -to $cfg_enables
+    }
 }
