@@ -36,6 +36,21 @@ release, base       e1037a9    GDS, release       +32.1      0          +10.2   
                                sign-off: PASS
 release, reduced    e1037a9    GDS, release       +32.1      0          +10.3   all free 0     12,162
                                sign-off: PASS
+ECO 1 trial, base   see record ECO stage, sign-   +32.0      0          +0.6    all free --    12,171
+                               off of logic,
+                               timing, layout
+ECO 1, base         fb29219    ECO stage, whole   +32.1      0          +9.9    all free 0     12,171
+                               sign-off: PASS
+ECO 1, reduced      fb29219    ECO stage, whole   +32.1      0          +10.0   all free 0     12,171
+                               sign-off: PASS
+release 1.1, base   957b3db    GDS, release       +32.1      0          +10.2   all free 0     12,162
+                               sign-off: PASS
+release 1.1,        957b3db    GDS, release       +32.1      0          +10.3   all free 0     12,162
+reduced                        sign-off: PASS
+release 1.1, ECO    957b3db    GDS, release       +32.1      0          +9.9    all free 0     12,171
+base                           sign-off: PASS
+release 1.1, ECO    957b3db    GDS, release       +32.1      0          +10.0   all free 0     12,171
+reduced                        sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -50,4 +65,6 @@ The records:
 * ``freeze_signoff.rst``: the whole sign-off runs at the frozen outline
 * ``base_relayout.rst``: the base at the outlines fixed again for the reduced revision
 * ``release.rst``: release 1.0 of both revisions
+* ``eco1.rst``: ECO 1, the commit caught by a core reset, on both revisions
+* ``release_1_1.rst``: release 1.1 of all four configurations
 * ``signoff.csv``: the sign-off command's record of each level

@@ -68,8 +68,9 @@ joins
 chains (clk_core)                  862 or 863      862 or 863
 ================================== =============== ===============
 
-The first trial of the stage padded nothing that met hold, and the sign-off
-trial then read hold at FF as +0.6 ps on the new flags' data pins (the flags
+The stage's first layouts, before commit fb29219, padded nothing that met hold, and a
+sign-off trial of its logic, timing and layout groups then read hold at FF as
++0.6 ps on the new flags' data pins (the flags
 sit behind gated clocks that arrive later than the reset synchronizer that
 drives them). The stage now pads ends under 10 ps, which the start layouts meet
 everywhere (their worst is 10.7 ps in the stage's own extraction), with the
