@@ -72,7 +72,8 @@
       "+test=backpressure +case=configs,framing,reconfig,scale,portsum,threshold +seed=7",
       "+test=reset_traffic +seed=2",
       "+test=reset_phase +seed=3",
-      "+test=reset_bridge +seed=4"
+      "+test=reset_bridge +seed=4",
+      "+test=commit_reset +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
