@@ -61,7 +61,8 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 # The layout settings and the floorplan and placement scripts redo the layout from its start too
 LAYOUT_SETTINGS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl \
     flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl flow/netlist_query.tcl flow/scan_stitch.tcl \
-    flow/scan_enable_tree.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_report.tcl
+    flow/scan_enable_tree.tcl flow/sram_clock_gates.tcl flow/global_place_report.tcl flow/place_repair.tcl \
+    flow/place_report.tcl
 
 $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc $(LAYOUT_SETTINGS)
 	mkdir -p $(RESULTS)

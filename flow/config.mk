@@ -75,6 +75,7 @@ export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 # Placement
 # Logic regions are checked at 70%.
 export PLACE_DENSITY                 = 0.65
+export PRE_GLOBAL_PLACE_TCL          = flow/sram_clock_gates.tcl
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
@@ -88,8 +89,8 @@ export POST_RESIZE_TCL       = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 
 # Clock tree
-# The SRAM clock pins come off clk_core before the tree, and after it each gets a buffer of its
-# own at the level of the nearest leaf. Timing repair runs in our own hook, after the constraints
+# The SRAMs' clock gates come off clk_core before the tree, and after it each is fed at the level
+# of the nearest leaf. Timing repair runs in our own hook, after the constraints
 # are read again with the tree built. The tree's bounds on skew and clock-pin slew are the layout
 # tool's own options, set with the tools.
 export PRE_CTS_TCL            = flow/cts_sram_clocks.tcl

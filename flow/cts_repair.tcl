@@ -1,23 +1,13 @@
-# SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven by the net that feeds the leaf
-# buffer nearest to the pin, so it is clocked with the registers around it. On the leaf nets
-# themselves, the SRAM pin's 25 fF took the register clock slew to 120 ps. Leaves behind a clock
-# gate or of clk_cfg are passed over.
+# SRAM clock gates onto the register tree
+# Each SRAM's clock gate is driven by the net that feeds the leaf buffer nearest to it, so the gate
+# stands at the level of a leaf and the SRAM is clocked with the registers around it. Leaves
+# behind a clock gate or of clk_cfg are passed over.
 set block [ord::get_db_block]
 set root [[$block findBTerm clk_core] getNet]
 
 proc input_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
             return $iterm
         }
     }
@@ -56,38 +46,26 @@ foreach net [$block getNets] {
     }
 }
 
-set index 0
-foreach pin $::csi_sram_clock_pins {
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach pin $::csi_sram_gate_pins {
+    set gate [$pin getInst]
+    set box [$gate getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     set nearest_distance 0
     foreach leaf $leaf_buffers {
         lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
             set nearest $leaf
             set nearest_distance $distance
         }
     }
     if {$nearest eq ""} {
-        error "no leaf of the clk_core tree for [[$pin getInst] getName]"
+        error "no leaf of the clk_core tree for [$gate getName]"
     }
-
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
-    set net [odb::dbNet_create $block "clknet_sram_$index"]
-    $net setSigType CLOCK
-    [input_of $buffer] connect [[input_of $nearest] getNet]
-    [output_of $buffer] connect $net
-    $pin connect $net
-
-    # Under the macro's lower edge, clear of its halo; legalizing finds the row
-    set macro_bottom [[[$pin getInst] getBBox] yMin]
-    $buffer setLocation $pin_x [expr {$macro_bottom - [ord::microns_to_dbu 2.0]}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on its own buffer, fed beside %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
-    incr index
+    $pin connect [[input_of $nearest] getNet]
+    puts [format "cts: %s fed beside %s, %.1f um away" [$gate getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
 global_connect
 

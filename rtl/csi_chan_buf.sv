@@ -2,6 +2,7 @@
 module csi_chan_buf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Write port from capture
   input  logic         wr_en,
@@ -32,12 +33,14 @@ module csi_chan_buf (
     assign read_hit[i] = rd_en & rd_half == HALF & rd_addr[10:8] == BANK;
 
     csi_sram_256x128 u_sram (
-      .clk    (clk),
-      .enable (write_hit[i] | read_hit[i]),
-      .write  (write_hit[i]),
-      .addr   (write_hit[i] ? wr_addr[7:0] : rd_addr[7:0]),
-      .wdata  (wr_data),
-      .rdata  (bank_data[i])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (write_hit[i] | read_hit[i]),
+      .write   (write_hit[i]),
+      .addr    (write_hit[i] ? wr_addr[7:0] : rd_addr[7:0]),
+      .wdata   (wr_data),
+      .rdata   (bank_data[i])
     );
   end
 

@@ -8,6 +8,7 @@ module csi_coef_buf
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          set,
   input  logic                          clear,
@@ -195,21 +196,25 @@ module csi_coef_buf
     assign addr = write ? write_addr : {rd_layer, rd_unit};
 
     csi_sram_256x128 u_wide (
-      .clk    (clk),
-      .enable (enable),
-      .write  (write),
-      .addr   (addr),
-      .wdata  (mantissa_word[127:0]),
-      .rdata  (set_data[s][127:0])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (enable),
+      .write   (write),
+      .addr    (addr),
+      .wdata   (mantissa_word[127:0]),
+      .rdata   (set_data[s][127:0])
     );
 
     csi_sram_256x32 u_narrow (
-      .clk    (clk),
-      .enable (enable),
-      .write  (write),
-      .addr   (addr),
-      .wdata  (mantissa_word[159:128]),
-      .rdata  (set_data[s][159:128])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (enable),
+      .write   (write),
+      .addr    (addr),
+      .wdata   (mantissa_word[159:128]),
+      .rdata   (set_data[s][159:128])
     );
   end
 

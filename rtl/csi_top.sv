@@ -189,6 +189,7 @@ module csi_top
   csi_chan_buf u_chan_buf (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (chan_wr_en),
     .wr_half (chan_wr_half),
     .wr_addr (chan_wr_addr),
@@ -367,6 +368,7 @@ module csi_top
   csi_coef_buf u_coef_buf (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .set        (coef_set),
     .clear      (coef_clear),
     .norm_valid (norm_valid),
@@ -415,6 +417,8 @@ module csi_top
 
   csi_proj_buf u_proj_buf (
     .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_en    (proj_wr_en),
     .wr_addr  (proj_wr_addr),
     .wr_data  (proj_wr_data),
