@@ -140,17 +140,14 @@ SIGNOFF_FLAGS ?=
 BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
     check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced
-ECO1_PARTS     = $(foreach revision,eco1-base eco1-reduced,$(revision) signoff-$(revision) \
-    $(foreach check,$(ECO1_CHECKS),$(revision)-$(check)) views-$(revision) check-views-$(revision))
 SIGNOFF_PARTS  = gds pictures signoff-base $(BASE_CHECKS) views-base check-views-base \
     reduced picture-reduced signoff-reduced $(REDUCED_CHECKS) views-reduced check-views-reduced \
-    eco1-synth eco1-on-release $(ECO1_PARTS) bench-assertions bench-assertions-bad
+    bench-assertions bench-assertions-bad
 
 .PHONY: signoff signoff-base signoff-reduced views-base views-reduced check-views-base check-views-reduced
 
 signoff:
-	rm -rf $(BUILD) $(REDUCED) build/eco1 build/csi_eco1 build/csi_reduced_eco1 \
-	    build/signoff/csi build/signoff/csi_reduced build/signoff/csi_eco1 build/signoff/csi_reduced_eco1
+	rm -rf $(BUILD) $(REDUCED) build/signoff/csi build/signoff/csi_reduced
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "== $$part ($$(date +%H:%M:%S))"; \
@@ -203,22 +200,17 @@ function:
 lanes8:
 	scripts/bench_lanes8.sh $(BUILD)/lanes8
 
-# The bench with the RTL's assertions evaluated, on the release and on ECO 1, and on a planted
-# violation, where it must fail
-.PHONY: bench-assertions bench-assertions-bad function-eco1
+# The bench with the RTL's assertions evaluated, and on a planted violation, where it must fail
+.PHONY: bench-assertions bench-assertions-bad
 
-bench-assertions: eco1-source
+bench-assertions:
 	scripts/bench_assertions.sh design.json $(BUILD)/bench_assertions
-	scripts/bench_assertions.sh $(ECO1_DESIGN) $(ECO1)/bench_assertions
 
 bench-assertions-bad:
 	tests/cases/assertion_fault/run.sh $(BUILD)/assertion_fault
 
-function-eco1: eco1-source
-	signoff run signoff/csi_eco1.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(ECO1)/signoff_function
-
 # What CI runs
-ci: model-test cases-check function function-eco1 bench-assertions bench-assertions-bad lanes8 ci-flow
+ci: model-test cases-check function bench-assertions bench-assertions-bad lanes8 ci-flow
 
 # Own checks of what the sign-off command does not measure, on the final layout, each with its
 # planted faults
@@ -299,4 +291,6 @@ picture-reduced:
 pin-list:
 	python3 scripts/pin_list.py $(FINAL_DEF) --title "Pins of the base outline" --out doc/pins_base.rst
 	python3 scripts/pin_list.py $(REDUCED_DEF) --title "Pins of the reduced outline" --out doc/pins_reduced.rst
-include eco/eco1.mk
+
+# Functional ECO on a revision's routed database, outside make signoff and make ci
+include eco/eco.mk

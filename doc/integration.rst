@@ -265,20 +265,10 @@ chains, release 1.0                    clock    flops scan_out
 16                                     clk_cfg  80    not inverted
 ====================================== ======== ===== ===============
 
-ECO 1 adds two flops to each of chains 0, 3, 4, 6, 8, 11, 12 and 14 and one
-to chains 1 and 9, so in both ECO revisions the chains are as follows.
-
-====================================== ======== ===== ===============
-chains, ECO 1                          clock    flops scan_out
-====================================== ======== ===== ===============
-0, 3, 4, 6, 8, 11, 12, 14              clk_core 863   inverted
-1, 2, 5, 7, 9, 10, 13, 15              clk_core 862   not inverted
-16                                     clk_cfg  80    not inverted
-====================================== ======== ===== ===============
-
 The lengths and polarities come from the project's scan shift simulation
-(``make check-scan`` and ``make eco1-base-scan``), which passed on each
-layout.
+(``make check-scan``), which passed on the release 1.0 layout. The flow
+stitches the chains again in every release, so the chain lengths of a release
+are those in the output of the scan check of its release run.
 
 For test, scan_mode is held high. It takes the reset pins around the reset
 synchronizers, so the tester drives each domain's reset directly. To shift,
@@ -375,6 +365,36 @@ points in the release run), so the scan chains stay as they are too. In the
 release the stage changed no cell and routed 305 nets again. For the top, the north-side connections
 get 7.98 um shorter and nothing else changes. The revision's views are built
 in the same way, with ``make views REVISION=csi_reduced``.
+
+ECO stage
+---------
+
+A functional change after a release can be made on a revision's routed
+database instead of laying the block out again. ``make eco
+ECO_PATCH=eco/NAME.patch ECO_REVISION=csi`` (or ``csi_reduced``) applies the
+patch to a copy of the RTL, bench and model in build/eco/NAME/source and
+synthesizes that copy with the design's own script and constraints. It then
+builds a target netlist in which every register of the routed netlist keeps
+its cell and its place in the chains, so that only the patch differs. The ECO
+stage updates the revision's final database to that netlist. Each added
+register becomes a scan flop on the clock leaf of the nearest flop of its
+clock. Of the shortest chains on that clock, it joins the one with the flop
+nearest to it, right after that flop. The new cells are legalized around the
+locked ones, the changed nets are routed again, and timing is repaired by
+buffering, sizing and threshold swaps with the clock tree kept. SRAMs, pins,
+outline, rows and the power grid do not change. The final database and GDS go
+to build/eco/NAME/REVISION.
+
+With the same variables, ``make eco-equivalence`` proves the ECO netlist
+against the patched RTL, and against the start netlist with the added
+registers held at ``ECO_HELD`` (1 unless given), which leaves every compare
+point of the start netlist to match. ``eco-equivalence-bad`` shows the
+second proof failing on two swapped scan inputs, and ``eco-floorplan``,
+``eco-util``, ``eco-clock-tree``, ``eco-scan`` and ``eco-reset`` run the
+project's own checks on the ECO layout. ``ECO_ROUNDS`` bounds the repair and
+routing rounds. ``ECO_HOLD_MARGIN`` is the hold margin of the repair, which
+must stay under the start layout's worst hold so that only paths that the ECO
+made are padded. The stage is not part of ``make signoff`` or ``make ci``.
 
 Estimates
 ---------

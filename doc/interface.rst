@@ -131,11 +131,8 @@ only at a successful commit. A commit succeeds when every field is in range and
 each of the 18 shadow registers has been written since the last core reset.
 Otherwise it sets ``commit_error`` and keeps the active set. After a core reset
 software must therefore write SHAPE, SELECT and all 16 weights before it
-commits.
-
-In release 1.0 the commit checks only the ranges, so a commit after a core
-reset accepts any shadow register left at its reset value (see Configured flag
-in :doc:`specification`). ECO 1 adds the written flags.
+commits. The written flags and the two sequences that they guard against are
+under Configured flag in :doc:`specification`.
 
 Register-port handshake
 -----------------------

@@ -296,13 +296,6 @@ Two sequences show the rule at work.
   and committed. SHAPE and SELECT were not written after the reset, so the
   commit is refused in the same way.
 
-Release 1.0 has no written flags. Its commit checks only the ranges, and the
-reset shadow set is legal, so in the first sequence the repeated commit
-succeeds: STATUS reads 0x100 (configured), ACTIVE_SHAPE reads 0x0414_2620, and
-the next 32-port, 38-unit report is sent, computed with all-zero combiners. In
-the second sequence it commits the reset SHAPE and SELECT with the new weights.
-ECO 1 adds the flags.
-
 Errors
 ------
 
@@ -533,3 +526,8 @@ seven pin channels of 3 um. The rest of the core width, 67.82 um, gives two end
 columns of 33.91 um. The row spans 39.9 to 123.9 um and the logic band under it
 is about 38.8 um tall. The floorplan check holds
 every logic region to 70% density.
+
+Revision history
+----------------
+
+Release 1.0 had no written flags, and release 1.1 added them as ECO 1.

@@ -17,6 +17,8 @@ ADDR_SELECT = 0x05
 ADDR_ACTIVE_SHAPE = 0x06
 ADDR_ACTIVE_SELECT = 0x07
 ADDR_WEIGHT = 0x10
+SHADOW_ADDRS = frozenset([ADDR_SHAPE, ADDR_SELECT]
+                         + [ADDR_WEIGHT + index for index in range(16)])
 
 ID_VALUE = 0x43534901
 SHAPE_MASK = 0x07773F3F
@@ -674,6 +676,7 @@ class Block:
         self.active_shape = self.shadow_shape
         self.active_select = self.shadow_select
         self.active_weights = [0] * 16
+        self.written = set()
         self.configured = False
         self.status = 0
         self.sent = 0
@@ -687,6 +690,8 @@ class Block:
 
     def write(self, addr, data):
         data &= 0xFFFFFFFF
+        if addr in SHADOW_ADDRS:
+            self.written.add(addr)
         if addr == ADDR_COMMIT:
             if data & 1:
                 self.commit()
@@ -700,8 +705,10 @@ class Block:
             self.shadow_weights[addr - ADDR_WEIGHT] = data
 
     def commit(self):
+        # Every shadow register must have been written since the core
+        # reset, so reset values never become active
         cfg = Config.from_registers(self.shadow_shape, self.shadow_select)
-        if cfg.legal():
+        if cfg.legal() and self.written == SHADOW_ADDRS:
             self.active_shape = self.shadow_shape
             self.active_select = self.shadow_select
             self.active_weights = list(self.shadow_weights)

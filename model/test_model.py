@@ -163,18 +163,78 @@ def test_report_lengths():
     assert len(report.words) == 37
 
 
+def write_shadow_set(block, shape=0x01120408, select=0x00040202,
+                     weight=0x10002000):
+    block.write(model.ADDR_SHAPE, shape)
+    block.write(model.ADDR_SELECT, select)
+    for index in range(16):
+        block.write(model.ADDR_WEIGHT + index, weight)
+
+
 def test_register_commit():
     block = model.Block()
     assert block.read(model.ADDR_SHAPE) == 0x04142620
     assert block.read(model.ADDR_SELECT) == 0x00200804
-    block.write(model.ADDR_SELECT, 16 | 32 << 8 | 40 << 16)
+    write_shadow_set(block, select=16 | 32 << 8 | 40 << 16)
     block.write(model.ADDR_COMMIT, 1)
     assert block.read(model.ADDR_STATUS) == model.STATUS_COMMIT_ERROR
     assert block.read(model.ADDR_ACTIVE_SELECT) == 0x00200804
     block.write(model.ADDR_STATUS, 1)
-    block.write(model.ADDR_SELECT, 0x00200804)
+    block.write(model.ADDR_SELECT, 0x00040202)
     block.write(model.ADDR_COMMIT, 1)
     assert block.read(model.ADDR_STATUS) == model.STATUS_CONFIGURED
+    assert block.read(model.ADDR_ACTIVE_SHAPE) == 0x01120408
+    # The flags stay set, so one field and a commit change the active set
+    block.write(model.ADDR_SELECT, 0x00080402)
+    block.write(model.ADDR_COMMIT, 1)
+    assert block.read(model.ADDR_ACTIVE_SELECT) == 0x00080402
+
+
+def test_commit_needs_every_shadow_register_written():
+    # A commit that a core reset caught runs again on the reset state, where
+    # the reset shadow set is legal but written by nobody
+    block = model.Block()
+    write_shadow_set(block)
+    block.write(model.ADDR_COMMIT, 1)
+    assert block.read(model.ADDR_STATUS) == model.STATUS_CONFIGURED
+    block.reset()
+    assert model.Config.from_registers(block.shadow_shape,
+                                       block.shadow_select).legal()
+    block.write(model.ADDR_COMMIT, 1)
+    assert block.read(model.ADDR_STATUS) == model.STATUS_COMMIT_ERROR
+    assert block.read(model.ADDR_ACTIVE_SHAPE) == 0x04142620
+    beats = [0] * model.RESET_CONFIG.beats()
+    for index, data in enumerate(beats):
+        block.beat(data, index == len(beats) - 1)
+    assert block.reports == []
+    assert block.read(model.ADDR_STATUS) == (model.STATUS_COMMIT_ERROR
+                                             | model.STATUS_UNCONFIGURED)
+    assert block.read(model.ADDR_COUNT) == 1 << 16
+
+    # SHAPE and SELECT written before a core reset, the weights after it
+    block = model.Block()
+    block.write(model.ADDR_SHAPE, 0x01120408)
+    block.write(model.ADDR_SELECT, 0x00040202)
+    block.reset()
+    for index in range(16):
+        block.write(model.ADDR_WEIGHT + index, 0x10002000)
+    block.write(model.ADDR_COMMIT, 1)
+    assert block.read(model.ADDR_STATUS) == model.STATUS_COMMIT_ERROR
+
+    # Each of the 18 shadow registers left out once after a core reset
+    for left_out in sorted(model.SHADOW_ADDRS):
+        block = model.Block()
+        write_shadow_set(block)
+        block.write(model.ADDR_COMMIT, 1)
+        block.reset()
+        for addr in model.SHADOW_ADDRS - {left_out}:
+            block.write(addr, block.read(addr))
+        block.write(model.ADDR_COMMIT, 1)
+        assert block.read(model.ADDR_STATUS) == model.STATUS_COMMIT_ERROR
+        block.write(left_out, block.read(left_out))
+        block.write(model.ADDR_COMMIT, 1)
+        assert block.read(model.ADDR_STATUS) == (model.STATUS_COMMIT_ERROR
+                                                 | model.STATUS_CONFIGURED)
 
 
 def within_one_step(a, b):

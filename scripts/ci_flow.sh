@@ -41,18 +41,6 @@ step "early sign-off of the reduced revision on the synthesized netlist"
 signoff run signoff/csi_reduced.toml --early "$build/synth/csi_top.v" --out "$build/signoff_early_reduced" -j "$NUM_CORES" \
     || failed+=(early-reduced)
 
-step "early sign-off of the ECO 1 revisions on the patched synthesized netlist"
-# CI does not run the ECO stage: both ECO levels are held to their constraints on the netlist of
-# the patched RTL
-if make eco1-synth; then
-    for level in csi_eco1 csi_reduced_eco1; do
-        signoff run signoff/$level.toml --early build/eco1/synth/csi_top.v --out "build/eco1/signoff_early_$level" -j "$NUM_CORES" \
-            || failed+=(early-$level)
-    done
-else
-    failed+=(eco1-synth)
-fi
-
 step "layout picture"
 make picture || failed+=(picture)
 

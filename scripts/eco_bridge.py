@@ -3,8 +3,9 @@
 
 Each added register is taken out. Its output net is driven by a tie cell at the held value, and
 the scan input that it fed takes the register's own scan input again, so the chain is the one
-before the ECO. With the written flags held set, the patched commit check equals the old one, so
-the result must be equal to the netlist before the ECO at every compare point, scan included.
+before the ECO. Held at the value under which the patched logic does what the old logic did (set,
+for the written flags of ECO 1), the result must be equal to the netlist before the ECO at every
+compare point, scan included.
 
 usage: eco_bridge.py ECO.v TARGET.json OUT.v [HELD]   (HELD: 1, the default, or 0)
 """
