@@ -8,7 +8,7 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set gate ""
     foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[$iterm getInst] getMaster]]} {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             set gate [$iterm getInst]
         }
     }

@@ -9,7 +9,7 @@ proc site_free {block inst x y} {
     set master [$inst getMaster]
     set x_max [expr {$x + [$master getWidth]}]
     set y_max [expr {$y + [$master getHeight]}]
-    foreach other $::fixed_insts {
+    foreach other $::csi_fixed_insts {
         set box [$other getBBox]
         if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
             return 0
@@ -24,10 +24,10 @@ proc site_free {block inst x y} {
     return 1
 }
 
-set fixed_insts {}
+set ::csi_fixed_insts {}
 foreach inst [$block getInsts] {
-    if {[[$inst getPlacementStatus] isFixed]} {
-        lappend fixed_insts $inst
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        lappend ::csi_fixed_insts $inst
     }
 }
 
@@ -39,7 +39,7 @@ foreach macro [$block getInsts] {
     set gate ""
     if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match ICG* [[$iterm getInst] getMaster]]} {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
                 set gate [$iterm getInst]
             }
         }
@@ -84,7 +84,7 @@ foreach macro [$block getInsts] {
                     $gate setOrient [$row getOrient]
                     $gate setLocation $try_x [$row_box yMin]
                     $gate setPlacementStatus FIRM
-                    lappend ::fixed_insts $gate
+                    lappend ::csi_fixed_insts $gate
                     set placed 1
                     break
                 }
