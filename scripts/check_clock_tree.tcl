@@ -129,6 +129,49 @@ foreach clock $clocks {
         puts [format "clock_skew_ps %s %s %.1f" $clock $corner $skew]
     }
 }
+# Gated SRAM clocks: each SRAM clock pin behind a clock gate of its own, with its latency and the
+# gate's distance to the pin
+if {"clk_core" in $clocks} {
+    sta::find_timing
+    set srams 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        incr srams
+        set name [$inst getName]
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        set gate ""
+        if {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+                    set gate [$load getInst]
+                }
+            }
+        }
+        if {$gate eq "" || [llength [$net getITerms]] != 2} {
+            puts "clock_sram $name $corner FAIL its clock pin is not driven by a clock gate of its own"
+            incr failures
+            continue
+        }
+        set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name/clk] vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            puts "clock_sram $name $corner FAIL no clock arrives at its clock pin"
+            incr failures
+            continue
+        }
+        set box [$iterm getBBox]
+        set gate_box [$gate getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax] - [$gate_box xMin] - [$gate_box xMax]) / 2) \
+            + abs(([$box yMin] + [$box yMax] - [$gate_box yMin] - [$gate_box yMax]) / 2)}]
+        puts [format "clock_sram %s %s latency %.1f ps gate %s %.1f um" $name $corner \
+            [expr {[$path arrival] * 1e12}] [[$gate getMaster] getName] [ord::dbu_to_microns $distance]]
+    }
+    if {$srams != 15} {
+        puts "clock_sram $corner FAIL $srams SRAMs found, 15 planned"
+        incr failures
+    }
+}
+
 if {$failures} {
     puts "check_clock_tree $corner FAIL ($failures)"
     exit 1

@@ -111,6 +111,54 @@ module reset_tb;
     end
   end
 
+  // Gated SRAM clocks and their enables, on the flat netlist's instance names
+  wire [14:0] sram_clocks = {
+    dut.\u_chan_buf.gen_bank[0].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[1].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[2].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[3].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[4].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[5].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[6].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[7].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[8].u_sram.u_macro .clk,
+    dut.\u_chan_buf.gen_bank[9].u_sram.u_macro .clk,
+    dut.\u_coef_buf.gen_set[0].u_wide.u_macro .clk,
+    dut.\u_coef_buf.gen_set[0].u_narrow.u_macro .clk,
+    dut.\u_coef_buf.gen_set[1].u_wide.u_macro .clk,
+    dut.\u_coef_buf.gen_set[1].u_narrow.u_macro .clk,
+    dut.\u_proj_buf.u_sram.u_macro .clk
+  };
+  wire [14:0] sram_enables = {
+    dut.\u_chan_buf.gen_bank[0].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[1].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[2].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[3].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[4].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[5].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[6].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[7].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[8].u_sram.u_macro .ce_in,
+    dut.\u_chan_buf.gen_bank[9].u_sram.u_macro .ce_in,
+    dut.\u_coef_buf.gen_set[0].u_wide.u_macro .ce_in,
+    dut.\u_coef_buf.gen_set[0].u_narrow.u_macro .ce_in,
+    dut.\u_coef_buf.gen_set[1].u_wide.u_macro .ce_in,
+    dut.\u_coef_buf.gen_set[1].u_narrow.u_macro .ce_in,
+    dut.\u_proj_buf.u_sram.u_macro .ce_in
+  };
+  int sram_unknown_edges = 0;
+
+  // Sampled a quarter period after each rising edge, where a gated clock shows its latch
+  always @(posedge clk_core) begin
+    #(CORE_NS / 4);
+    if (released && $isunknown({sram_clocks, sram_enables})) begin
+      if (sram_unknown_edges < 5) begin
+        $display("clk_core edge %0d after release: SRAM clocks %b enables %b", core_edges, sram_clocks, sram_enables);
+      end
+      sram_unknown_edges++;
+    end
+  end
+
   // Four-phase register read
   task automatic read_register(input logic [7:0] address, output logic [31:0] data, output int cycles);
     cfg_we = 1'b0;
@@ -191,6 +239,8 @@ module reset_tb;
           $sformatf("est_ready %b rpt_valid %b rpt_first %b rpt_last %b cfg_ack %b", est_ready, rpt_valid, rpt_first, rpt_last, cfg_ack));
     check("reset_unknown_edges", unknown_edges == 0,
           $sformatf("%0d in %0d clk_core and %0d clk_cfg edges after release", unknown_edges, core_edges, cfg_edges));
+    check("reset_sram_controls", sram_unknown_edges == 0 && !$isunknown({sram_clocks, sram_enables}),
+          $sformatf("15 gated SRAM clocks and enables, unknown at %0d of %0d clk_core edges after release", sram_unknown_edges, core_edges));
     // Two edges for the synchronizer, then the first cycle
     check("reset_first_beat", first_accept >= 1 && first_accept <= 3 && accepted == BEATS,
           $sformatf("offered from the first cycle, accepted at clk_core edge %0d, %0d of %0d beats", first_accept, accepted, BEATS));

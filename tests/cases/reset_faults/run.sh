@@ -1,5 +1,6 @@
 #!/bin/bash
-# The reset simulation on netlists whose rpt_first flop has no reset: each must fail on rpt_first.
+# The reset simulation on netlists whose rpt_first flop has no reset, and on netlists with an SRAM
+# clock gate's enable undriven: each must fail on its own figure.
 # tests/cases/reset_faults/run.sh [WORK_DIR] [NETLIST.v ...]
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -19,6 +20,18 @@ for netlist in "${netlists[@]}"; do
         echo "caught: $name without the rpt_first reset ($(grep -m1 '^reset_outputs' "$work/$name.txt"))"
     else
         echo "missed: $name without the rpt_first reset (exit $code)"
+        status=1
+    fi
+done
+for netlist in "${netlists[@]}"; do
+    name=$(basename "$netlist" .v)_sram
+    python3 tests/cases/reset_faults/plant_sram.py "$netlist" "$work/$name.v" || { status=2; continue; }
+    tools/reset_sim.sh "$work/$name.v" "$work/$name" > "$work/$name.txt" 2>&1
+    code=$?
+    if [ "$code" -ne 0 ] && grep -qE '^reset_sram_controls .* FAIL$' "$work/$name.txt"; then
+        echo "caught: $name, an SRAM clock gate without its enable ($(grep -m1 '^reset_sram_controls' "$work/$name.txt"))"
+    else
+        echo "missed: $name, an SRAM clock gate without its enable (exit $code)"
         status=1
     fi
 done

@@ -2,6 +2,7 @@
 
 slvt.def: two cells in five of RVT or LVT become SLVT, so about 40% of the cells are SLVT.
 truncated.def: the DEF stops in the middle of its components.
+ungated_sram.def: the projection buffer's SRAM clock pin is taken off its clock gate's net.
 """
 import os
 import re
@@ -31,4 +32,8 @@ open(os.path.join(out, "slvt.def"), "w").write(text[:start] + body + text[end:])
 middle = (start + end) // 2
 middle = text.index("\n", middle)
 open(os.path.join(out, "truncated.def"), "w").write(text[:middle + 1])
-print(f"slvt.def and truncated.def from {placed}")
+ungated, count = re.subn(r"\( u_proj_buf\.u_sram\.u_macro clk \) ", "", text, count=1)
+if count != 1:
+    sys.exit(f"no clock pin of the projection buffer's SRAM on a net in {placed}")
+open(os.path.join(out, "ungated_sram.def"), "w").write(ungated)
+print(f"slvt.def, truncated.def and ungated_sram.def from {placed}")

@@ -39,4 +39,8 @@ expect "missing DEF" '^check_util FAIL no layout' "$work/missing.txt" $?
 # The placed design has no clock tree yet
 LAYOUT="$placed" "$openroad" -exit -no_init -no_splash scripts/check_clock_tree.tcl > "$work/no_tree.txt" 2>&1
 expect "no clock tree" '^clock_tree clk_core slow FAIL none built' "$work/no_tree.txt" $?
+
+# An SRAM clock pin off its clock gate
+LAYOUT="$work/ungated_sram.def" "$openroad" -exit -no_init -no_splash scripts/check_clock_tree.tcl > "$work/ungated_sram.txt" 2>&1
+expect "SRAM without its clock gate" '^clock_sram \S*u_proj_buf\S* slow FAIL' "$work/ungated_sram.txt" $?
 exit $status
