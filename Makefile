@@ -61,7 +61,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 # The layout settings and the floorplan and placement scripts redo the layout from its start too
 LAYOUT_SETTINGS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl \
     flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl flow/netlist_query.tcl flow/scan_stitch.tcl \
-    flow/scan_enable_tree.tcl flow/sram_clock_gates.tcl flow/global_place_report.tcl flow/place_repair.tcl \
+    flow/scan_enable_tree.tcl flow/scan_enable_rebuild.tcl flow/sram_clock_gates.tcl flow/global_place_report.tcl flow/place_repair.tcl \
     flow/place_report.tcl
 
 $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc $(LAYOUT_SETTINGS)
@@ -209,8 +209,15 @@ bench-assertions:
 bench-assertions-bad:
 	tests/cases/assertion_fault/run.sh $(BUILD)/assertion_fault
 
+# Unit benches, among them those that catch the mutants the top-level bench cannot reach
+.PHONY: unit
+unit:
+	sh tests/unit/run.sh
+	sh tests/unit/run_dft_delay.sh
+	sh tests/unit/run_coef_ctrl.sh
+
 # What CI runs
-ci: model-test cases-check function bench-assertions bench-assertions-bad lanes8 ci-flow
+ci: model-test cases-check function unit bench-assertions bench-assertions-bad lanes8 ci-flow
 
 # Own checks of what the sign-off command does not measure, on the final layout, each with its
 # planted faults

@@ -98,11 +98,20 @@ module csi_coef_buf
 
   logic [SELECTED_MAX-1:0][19:0] mantissas;
   logic [159:0]                  mantissa_word;
+  logic                          mantissa_clk;
 
-  always_ff @(posedge clk) begin
+  csi_clock_gate u_mantissa_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (converting),
+    .scan_en   (scan_en),
+    .gated_clk (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk) begin
     if (!rst_n) begin
       mantissas <= '0;
-    end else if (converting) begin
+    end else begin
       for (int i = 0; i < 3; i++) begin
         for (int k = 0; k < SELECTED_MAX; k++) begin
           if (k == 3 * int'(step) + i) begin
@@ -134,23 +143,40 @@ module csi_coef_buf
 
   assign busy = norm_valid | converting | write;
 
-  // Exponents
+  // Exponents, one clock gate a layer
   logic [LAYERS_MAX-1:0][UNITS_MAX-1:0][4:0] exponents;
   logic [LAYERS_MAX-1:0][4:0]                layer_max;
 
+  for (genvar l = 0; l < LAYERS_MAX; l++) begin : gen_layer
+    logic                      layer_clk;
+    logic [UNITS_MAX-1:0][4:0] unit_exponents;
+
+    csi_clock_gate u_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (write && (write_addr[7:6] == 2'(l))),
+      .scan_en   (scan_en),
+      .gated_clk (layer_clk)
+    );
+
+    always_ff @(posedge layer_clk) begin
+      if (!rst_n) begin
+        unit_exponents <= '0;
+      end else begin
+        unit_exponents[write_addr[5:0]] <= write_exponent;
+      end
+    end
+
+    assign exponents[l] = unit_exponents;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exponents <= '0;
       layer_max <= '0;
-    end else begin
-      if (write) begin
-        exponents[write_addr[7:6]][write_addr[5:0]] <= write_exponent;
-      end
-      if (clear) begin
-        layer_max <= '0;
-      end else if (write && (write_exponent > layer_max[write_addr[7:6]])) begin
-        layer_max[write_addr[7:6]] <= write_exponent;
-      end
+    end else if (clear) begin
+      layer_max <= '0;
+    end else if (write && (write_exponent > layer_max[write_addr[7:6]])) begin
+      layer_max[write_addr[7:6]] <= write_exponent;
     end
   end
 

@@ -9,6 +9,7 @@ module csi_ctrl
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // Job handoff
   input  logic           job_valid,
@@ -96,12 +97,21 @@ module csi_ctrl
   csi_starts_t          array_starts;
   csi_offsets_t         array_offsets;
   logic [LAYERS_MAX-1:0] selected;
+  logic                 array_clk;
 
   logic job_take;
   assign job_take = job_valid && job_ready;
   assign job_ready = state == IDLE;
 
-  always_ff @(posedge clk) begin
+  csi_clock_gate u_array_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (job_take),
+    .scan_en   (scan_en),
+    .gated_clk (array_clk)
+  );
+
+  always_ff @(posedge array_clk) begin
     if (!rst_n) begin
       array_config <= '0;
       array_weights <= '0;
@@ -109,7 +119,7 @@ module csi_ctrl
       array_half <= 1'b0;
       array_offset <= '0;
       coef_set <= 1'b0;
-    end else if (job_take) begin
+    end else begin
       array_config <= job_config;
       array_weights <= job_weights;
       array_ports <= job_ports;
@@ -121,16 +131,40 @@ module csi_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      array_starts <= '0;
-      array_offsets <= '0;
       selected <= '0;
     end else if (job_take) begin
       selected <= '0;
     end else if (select_done) begin
-      array_starts[select_layer] <= select_start;
-      array_offsets[select_layer] <= select_offsets;
       selected[select_layer] <= 1'b1;
     end
+  end
+
+  // Window start and offsets of each layer, one clock gate a layer
+  for (genvar l = 0; l < LAYERS_MAX; l++) begin : gen_layer
+    logic                       layer_clk;
+    logic [5:0]                 start_q;
+    logic [DELAYS_MAX-1:0][4:0] offsets_q;
+
+    csi_clock_gate u_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (select_done && !job_take && (select_layer == 2'(l))),
+      .scan_en   (scan_en),
+      .gated_clk (layer_clk)
+    );
+
+    always_ff @(posedge layer_clk) begin
+      if (!rst_n) begin
+        start_q <= '0;
+        offsets_q <= '0;
+      end else begin
+        start_q <= select_start;
+        offsets_q <= select_offsets;
+      end
+    end
+
+    assign array_starts[l] = start_q;
+    assign array_offsets[l] = offsets_q;
   end
 
   // Pass shape
@@ -335,21 +369,37 @@ module csi_ctrl
   // The send context is loaded when the reprojection starts, which waits for the
   // previous report's last word, so a stalled encoder never sees its context change.
   logic reproject_start;
+  logic send_clk;
+
   assign reproject_start = (state == SELECT_WAIT) && all_selected && !send_valid;
 
-  always_ff @(posedge clk) begin
+  csi_clock_gate u_send_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (reproject_start),
+    .scan_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
     if (!rst_n) begin
-      send_valid <= 1'b0;
       send_config <= '0;
       send_offset <= '0;
       send_starts <= '0;
       send_offsets <= '0;
-    end else if (reproject_start) begin
-      send_valid <= 1'b1;
+    end else begin
       send_config <= array_config;
       send_offset <= array_offset;
       send_starts <= array_starts;
       send_offsets <= array_offsets;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+    end else if (reproject_start) begin
+      send_valid <= 1'b1;
     end else if (sent) begin
       send_valid <= 1'b0;
     end

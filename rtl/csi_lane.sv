@@ -12,6 +12,7 @@ module csi_lane
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Channel words, one per port that the lane serves
   input  logic [WORDS-1:0]       word_load,
@@ -36,23 +37,47 @@ module csi_lane
   output logic                   dump_strobe
 );
 
-  // Word buffers
+  // Word buffers, clocked only as they load
   logic [WORDS-1:0][127:0] next_word;
   logic [WORDS-1:0][127:0] active_word;
+  logic                    active_clk;
 
-  always_ff @(posedge clk) begin
+  for (genvar w = 0; w < WORDS; w++) begin : gen_word
+    logic         next_clk;
+    logic [127:0] next_q;
+
+    csi_clock_gate u_next_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (word_load[w]),
+      .scan_en   (scan_en),
+      .gated_clk (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      if (!rst_n) begin
+        next_q <= '0;
+      end else begin
+        next_q <= word_clear ? '0 : word_data;
+      end
+    end
+
+    assign next_word[w] = next_q;
+  end
+
+  csi_clock_gate u_active_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (word_swap),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
-      next_word <= '0;
       active_word <= '0;
     end else begin
-      for (int w = 0; w < WORDS; w++) begin
-        if (word_load[w]) begin
-          next_word[w] <= word_clear ? '0 : word_data;
-        end
-      end
-      if (word_swap) begin
-        active_word <= next_word;
-      end
+      active_word <= next_word;
     end
   end
 

@@ -12,6 +12,7 @@ module csi_mac_array
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Array context
   // Only P, N3, L and R are used here
@@ -322,6 +323,7 @@ module csi_mac_array
     csi_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .word_load     (word_load),
       .word_clear    (load_clear),
       .word_data     (chan_rd_data),
@@ -349,12 +351,21 @@ module csi_mac_array
   assign combine_dump = dump_tag.valid && !dump_tag.project;
 
   if (WORDS == 2) begin : gen_hold
+    logic                   hold_clk;
     logic [LANES-1:0][69:0] first_group;
 
-    always_ff @(posedge clk) begin
+    csi_clock_gate u_hold_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (combine_dump && !dump_tag.group),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
       if (!rst_n) begin
         first_group <= '0;
-      end else if (combine_dump && !dump_tag.group) begin
+      end else begin
         for (int k = 0; k < LANES; k++) begin
           first_group[k] <= {lane_im[k], lane_re[k]};
         end
@@ -403,12 +414,15 @@ module csi_mac_array
   dump_tag_t   piece_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        write_pending;
+  logic        piece_load;
+  logic        piece_clk;
 
   assign project_dump = dump_tag.valid && dump_tag.project;
   assign piece_taken = piece_valid && dump_ready;
   assign piece_free = !piece_valid || dump_ready;
   assign move = (held || (project_dump && !dump_tag.reproject)) && piece_free;
   assign move_tag = held ? held_tag : dump_tag;
+  assign piece_load = move || (project_dump && dump_tag.reproject);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,24 +436,36 @@ module csi_mac_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  csi_clock_gate u_piece_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (piece_load),
+    .scan_en   (scan_en),
+    .gated_clk (piece_clk)
+  );
+
+  always_ff @(posedge piece_clk) begin
     if (!rst_n) begin
       piece <= '0;
-      piece_valid <= 1'b0;
       piece_tag <= '0;
+    end else begin
+      // A first group clears the second one's slots, which stay zero with 2L <= 4
+      for (int slot = 0; slot < SELECTED_MAX; slot++) begin
+        if (WORDS == 1 || (slot >= LANES) == move_tag.group) begin
+          piece[32 * slot +: 32] <= {lane_im[slot % LANES][31:16], lane_re[slot % LANES][31:16]};
+        end else if (!move_tag.group) begin
+          piece[32 * slot +: 32] <= '0;
+        end
+      end
+      piece_tag <= move_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piece_valid <= 1'b0;
       write_pending <= 1'b0;
     end else begin
-      if (move || (project_dump && dump_tag.reproject)) begin
-        // A first group clears the second one's slots, which stay zero with 2L <= 4
-        for (int slot = 0; slot < SELECTED_MAX; slot++) begin
-          if (WORDS == 1 || (slot >= LANES) == move_tag.group) begin
-            piece[32 * slot +: 32] <= {lane_im[slot % LANES][31:16], lane_re[slot % LANES][31:16]};
-          end else if (!move_tag.group) begin
-            piece[32 * slot +: 32] <= '0;
-          end
-        end
-        piece_tag <= move_tag;
-      end
       if (move) begin
         piece_valid <= 1'b1;
       end else if (dump_ready) begin

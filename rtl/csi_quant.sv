@@ -9,6 +9,7 @@ import csi_pkg::*;
 module csi_quant (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           send_valid,
   // P, N3, d and W only reach the header
@@ -660,10 +661,35 @@ module csi_quant (
     end
   end
 
+  // Key counts, clocked only as they clear or count
+  logic count_clear;
+  logic count_clk;
+
+  assign count_clear = layer_start || ((run_state == RUN_COARSE_DRAIN) && pipe_empty);
+
+  csi_clock_gate u_count_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (count_clear || count_update),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      key_counts <= '0;
+    end else if (count_clear) begin
+      key_counts <= '0;
+    end else begin
+      for (int c = 1; c < 16; c++) begin
+        key_counts[c] <= key_counts[c] + 8'(count_step[c]);
+      end
+    end
+  end
+
   // Pass results, updated as the keys come out of the pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_counts <= '0;
       strong_key <= '0;
       strong_word <= '0;
       strong_port <= '0;
@@ -673,14 +699,6 @@ module csi_quant (
       coef_found <= '0;
       star_sector <= '0;
     end else begin
-      if (layer_start || ((run_state == RUN_COARSE_DRAIN) && pipe_empty)) begin
-        key_counts <= '0;
-      end else if (count_update) begin
-        for (int c = 1; c < 16; c++) begin
-          key_counts[c] <= key_counts[c] + 8'(count_step[c]);
-        end
-      end
-
       if (layer_start) begin
         strong_key <= '0;
         strong_word <= '0;

@@ -7,6 +7,7 @@ import csi_pkg::*;
 module csi_report_seq (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         send_valid,
   input  csi_config_t  send_config,
@@ -148,13 +149,11 @@ module csi_report_seq (
     endcase
   end
 
-  // Framing and packing
+  // Framing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_state <= FRAME_HEADER;
       sequence_number <= '0;
-      pack_word <= '0;
-      pack_fill <= '0;
     end else begin
       case (frame_state)
         FRAME_HEADER: begin
@@ -165,19 +164,6 @@ module csi_report_seq (
 
         FRAME_FIELDS: begin
           if (take) begin
-            if (flush_first) begin
-              pack_word <= 64'(staged_data);
-              pack_fill <= staged_width;
-            end else if (word_full) begin
-              pack_word <= 64'(merged[95:64]);
-              pack_fill <= fill_sum[5:0];
-            end else if (staged_last) begin
-              pack_word <= '0;
-              pack_fill <= '0;
-            end else begin
-              pack_word <= merged[63:0];
-              pack_fill <= fill_sum[5:0];
-            end
             if (tail_needed) begin
               frame_state <= FRAME_TAIL;
             end else if (staged_last) begin
@@ -188,8 +174,6 @@ module csi_report_seq (
 
         FRAME_TAIL: begin
           if (push) begin
-            pack_word <= '0;
-            pack_fill <= '0;
             frame_state <= FRAME_CLOSING;
           end
         end
@@ -212,12 +196,49 @@ module csi_report_seq (
     end
   end
 
+  // Packing, clocked only as a field is taken or the tail word leaves
+  logic pack_load;
+  logic pack_clk;
+
+  assign pack_load = take || ((frame_state == FRAME_TAIL) && push);
+
+  csi_clock_gate u_pack_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (pack_load),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    if (!rst_n) begin
+      pack_word <= '0;
+      pack_fill <= '0;
+    end else if (frame_state == FRAME_TAIL) begin
+      pack_word <= '0;
+      pack_fill <= '0;
+    end else if (flush_first) begin
+      pack_word <= 64'(staged_data);
+      pack_fill <= staged_width;
+    end else if (word_full) begin
+      pack_word <= 64'(merged[95:64]);
+      pack_fill <= fill_sum[5:0];
+    end else if (staged_last) begin
+      pack_word <= '0;
+      pack_fill <= '0;
+    end else begin
+      pack_word <= merged[63:0];
+      pack_fill <= fill_sum[5:0];
+    end
+  end
+
   // Two-entry output buffer. rpt_ready arrives late, so it only steers the head's select and
   // the valid bits. The spare is written on every push behind a full head and marked valid
   // only when the head stays.
   logic head_take_spare;
   logic head_take_push;
   logic spare_load;
+  logic spare_clk;
 
   assign head_take_spare = spare_valid && rpt_ready;
   assign head_take_push = !head_valid || (rpt_ready && !spare_valid);
@@ -230,9 +251,6 @@ module csi_report_seq (
       head_first <= 1'b0;
       head_last <= 1'b0;
       spare_valid <= 1'b0;
-      spare_data <= '0;
-      spare_first <= 1'b0;
-      spare_last <= 1'b0;
     end else begin
       head_valid <= push || (head_valid && (!rpt_ready || spare_valid));
       if (head_take_spare) begin
@@ -245,11 +263,26 @@ module csi_report_seq (
         head_last <= push_last;
       end
       spare_valid <= spare_valid ? !rpt_ready : (spare_load && !rpt_ready);
-      if (spare_load) begin
-        spare_data <= push_data;
-        spare_first <= push_first;
-        spare_last <= push_last;
-      end
+    end
+  end
+
+  csi_clock_gate u_spare_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    if (!rst_n) begin
+      spare_data <= '0;
+      spare_first <= 1'b0;
+      spare_last <= 1'b0;
+    end else begin
+      spare_data <= push_data;
+      spare_first <= push_first;
+      spare_last <= push_last;
     end
   end
 

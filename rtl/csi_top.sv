@@ -243,6 +243,7 @@ module csi_top
   csi_ctrl u_ctrl (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .job_valid          (job_valid),
     .job_ready          (job_ready),
     .job_config         (job_config),
@@ -313,6 +314,7 @@ module csi_top
   csi_mac_array u_mac_array (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .array_config       (array_config),
     .weights            (array_weights),
     .ports              (array_ports),
@@ -431,6 +433,7 @@ module csi_top
   csi_quant u_quant (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .send_valid   (send_valid),
     .send_config  (send_config),
     .send_starts  (send_starts),
@@ -452,6 +455,7 @@ module csi_top
   csi_report_seq u_report_seq (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .send_valid  (send_valid),
     .send_config (send_config),
     .send_offset (send_offset),

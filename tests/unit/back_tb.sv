@@ -42,6 +42,7 @@ module back_tb;
   csi_quant dut_quant (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .send_valid   (send_valid),
     .send_config  (send_config),
     .send_starts  (send_starts),
@@ -63,6 +64,7 @@ module back_tb;
   csi_report_seq dut_seq (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .send_valid   (send_valid),
     .send_config  (send_config),
     .send_offset  (send_offset),

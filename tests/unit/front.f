@@ -2,6 +2,7 @@
 rtl/csi_pkg.sv
 rtl/csi_clock_gate.sv
 models/ICGx1_ASAP7_75t_R.v
+models/ICGx3_ASAP7_75t_R.v
 models/INVx1_ASAP7_75t_R.v
 models/AO22x1_ASAP7_75t_R.v
 rtl/csi_sync.sv

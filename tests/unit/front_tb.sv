@@ -135,6 +135,7 @@ module front_tb;
   csi_chan_buf u_chan_buf (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (1'b0),
     .wr_en   (wr_en),
     .wr_half (wr_half),
     .wr_addr (wr_addr),
