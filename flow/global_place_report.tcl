@@ -1,3 +1,5 @@
+source flow/scan_enable_rebuild.tcl
+
 # Global placement leaves cells over the SRAM pin edges, where no row is, and legalizing moves them
 # up to 90 um down into the band. We legalize before repair, so that it times the places that stay.
 detailed_placement
