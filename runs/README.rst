@@ -67,4 +67,5 @@ The records:
 * ``release.rst``: release 1.0 of both revisions
 * ``eco1.rst``: ECO 1, the commit caught by a core reset, on both revisions
 * ``release_1_1.rst``: release 1.1 of all four configurations
+* ``power_1_1.rst``: release 1.1's power by unit and group, which set the changes of release 2.0
 * ``signoff.csv``: the sign-off command's record of each level
