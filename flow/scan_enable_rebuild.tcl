@@ -56,3 +56,5 @@ foreach net $old_nets {
 puts "scan: scan_en tree of [llength $old_buffers] buffers taken down, [llength $sinks] pins back on scan_en"
 
 source flow/scan_enable_tree.tcl
+
+global_connect
