@@ -1,7 +1,10 @@
 # SRAM clock gates onto the register tree
-# Each SRAM's clock gate is driven by the net that feeds the leaf buffer nearest to it, so the gate
-# stands at the level of a leaf and the SRAM is clocked with the registers around it. Leaves
-# behind a clock gate or of clk_cfg are passed over.
+# Each SRAM's clock gate is fed from the clk_core tree net near it whose arrival, plus the gate's own
+# delay and the wire to the SRAM pin, comes closest to the registers' mean clock arrival, so the
+# SRAM pins are balanced with the registers. Feeding each gate from the net above its nearest leaf
+# buffer, as the first 2.0 layout did, left four channel banks 155 ps early and the other SRAMs 40
+# to 60 ps late at SS: that net can be of any level, and the gate is slower than a leaf buffer.
+# Nets behind a clock gate and the clk_cfg tree are passed over.
 set block [ord::get_db_block]
 set root [[$block findBTerm clk_core] getNet]
 
@@ -23,7 +26,7 @@ proc driver_of {net} {
     return NULL
 }
 
-proc ungated_leaf {net root} {
+proc ungated_net {net root} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq $root} {
             return 1
@@ -37,35 +40,129 @@ proc ungated_leaf {net root} {
     return 0
 }
 
-set leaf_buffers {}
+# Tree nets of clk_core with their drivers' places
+set ::csi_tree_nets {}
 foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK" || $net eq $root} continue
     set driver [driver_of $net]
-    if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] && [ungated_leaf $net $root]} {
-        lappend leaf_buffers $driver
+    if {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] && [ungated_net $net $root]} {
+        lappend ::csi_tree_nets [concat [$driver getLocation] [list $net $driver]]
     }
 }
+if {![llength $::csi_tree_nets]} {
+    error "no net of the clk_core tree"
+}
 
-foreach pin $::csi_sram_gate_pins {
-    set gate [$pin getInst]
-    set box [$gate getBBox]
-    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set nearest_distance 0
-    foreach leaf $leaf_buffers {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
+proc rise_arrival {pin_name} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin_name] vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        error "no clock arrives at $pin_name"
+    }
+    return [$path arrival]
+}
+
+proc output_name {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
-    if {$nearest eq ""} {
-        error "no leaf of the clk_core tree for [$gate getName]"
+    error "[$inst getName] has no output"
+}
+
+proc tree_nets_near {gate radius} {
+    lassign [$gate getLocation] gate_x gate_y
+    set near {}
+    foreach item $::csi_tree_nets {
+        lassign $item x y net driver
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance <= $radius} {
+            lappend near [list $distance $net $driver]
+        }
     }
-    $pin connect [[input_of $nearest] getNet]
-    puts [format "cts: %s fed beside %s, %.1f um away" [$gate getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    return [lsort -integer -index 0 $near]
+}
+
+proc sram_pin_of {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    error "[$gate getName] drives no SRAM"
+}
+
+proc timing_with_tree {} {
+    set ::clock_tree_built 1
+    source $::env(CSI_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    sta::find_timing
+}
+
+# First each gate on its nearest tree net, to measure the gate and the wire to the SRAM
+set radius [ord::microns_to_dbu 60.0]
+foreach pin $::csi_sram_gate_pins {
+    set near [tree_nets_near [$pin getInst] $radius]
+    if {![llength $near]} {
+        error "no net of the clk_core tree within 60 um of [[$pin getInst] getName]"
+    }
+    $pin connect [lindex $near 0 1]
+}
+timing_with_tree
+
+# Mean arrival at the register clock pins of clk_core
+set arrivals {}
+foreach clock_pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    # SRAM clock pins are named clk, the flops' CLK
+    if {[string match */clk [get_full_name $clock_pin]]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+        lappend arrivals [$path arrival]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: registers' mean clk_core arrival %.1f ps over %d pins" [expr {$target * 1e12}] [llength $arrivals]]
+
+# Then each gate on the nearby net that brings its SRAM pin nearest that arrival. The delay behind
+# the net is measured again on the chosen net and the choice made once more, because a farther net
+# brings a longer wire to the gate.
+proc choose_tree_nets {target radius} {
+    foreach pin $::csi_sram_gate_pins {
+        set gate [$pin getInst]
+        set sram_pin [sram_pin_of $gate]
+        set behind [expr {[rise_arrival $sram_pin] - [rise_arrival [output_name [driver_of [$pin getNet]]]]}]
+        # Nets within the radius first, and farther ones only while none comes within 10 ps
+        set best ""
+        foreach reach [list $radius [expr {2 * $radius}] [expr {3 * $radius}]] {
+            foreach candidate [tree_nets_near $gate $reach] {
+                lassign $candidate distance net driver
+                set error [expr {abs([rise_arrival [output_name $driver]] + $behind - $target)}]
+                if {$best eq "" || $error < [lindex $best 0] - 1e-12} {
+                    set best [list $error $net $distance]
+                }
+            }
+            if {$best ne "" && [lindex $best 0] < 10e-12} break
+        }
+        if {$best eq ""} {
+            error "no net of the clk_core tree near [$gate getName]"
+        }
+        lassign $best error net distance
+        $pin disconnect
+        $pin connect $net
+        puts [format "cts: %s fed from %s, %.1f um away, gate and wire %.1f ps" [$gate getName] [$net getName] \
+            [ord::dbu_to_microns $distance] [expr {$behind * 1e12}]]
+    }
+}
+set radius [ord::microns_to_dbu 30.0]
+choose_tree_nets $target $radius
+timing_with_tree
+choose_tree_nets $target $radius
+timing_with_tree
+foreach pin $::csi_sram_gate_pins {
+    set sram_pin [sram_pin_of [$pin getInst]]
+    puts [format "cts: %s at %.1f ps, %+.1f ps from the registers' mean" $sram_pin \
+        [expr {[rise_arrival $sram_pin] * 1e12}] [expr {([rise_arrival $sram_pin] - $target) * 1e12}]]
 }
 global_connect
 
