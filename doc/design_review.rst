@@ -7,7 +7,9 @@ second reading of the plan against the requirements found five more cases
 (SR-1 to SR-5), and a reading of the reduced revision's plan and the hand-off
 against the signed-off base as built found eight (RR-1 to RR-8). A reading of
 release 1.0 found one functional defect and two hand-off weaknesses (EC-1 to
-EC-3), fixed by ECO 1 and in the shift-mode constraints. Each row gives the failing case, its severity, the fix that is now
+EC-3), fixed by ECO 1 and in the shift-mode constraints. A reading of the
+plan's release 2.0 section against the rest of the plan, the kit's SRAM views
+and the sign-off command's help found four faults (PR-1 to PR-4). Each row gives the failing case, its severity, the fix that is now
 in the specification, and the test or run that covers it. A test named here is a
 run of the top-level testbench, listed in the Runs section of the
 document Top-level testbench, unless the row says otherwise.
@@ -236,15 +238,16 @@ Findings
      - ECO 1: a written flag per shadow register, cleared by a core reset, and
        a commit succeeds only with all 18 set (18 flops and 17 gates, on both
        routed databases by flow/eco.tcl).
-     - commit_reset (ECO 1 bench; fails on 1.0, runs/eco1.rst), reset_bridge
-       with the new expectation; make eco1-base-equivalence and
-       eco1-reduced-equivalence; sign-off of csi_eco1 and csi_reduced_eco1
+     - commit_reset and reset_bridge runs of the bench (the commit_reset run
+       fails on the 1.0 RTL, runs/eco1.rst); in release 1.1 the ECO proofs and
+       the sign-off of csi_eco1 and csi_reduced_eco1; from release 2.0 the
+       rule is in the RTL and every sign-off's bench runs it
    * - EC-2
      - The sign-off's bench build and the documented local command compile
        the RTL without its assertions, so none is ever evaluated.
      - medium
      - scripts/bench_assertions.sh builds the bench with assertions evaluated
-       and plays every run, for 1.0 and for ECO 1.
+       and plays every run.
      - make bench-assertions in CI; make bench-assertions-bad (a planted
        channel-buffer bank conflict must fail it)
    * - EC-3
@@ -256,3 +259,39 @@ Findings
        against each clock whose flops it reaches.
      - shift-mode timing of the sign-off of all four configurations, with the
        exceptions counted again (constraints/README.rst)
+   * - PR-1
+     - The plan put each SRAM clock gate in its macro's pin-edge channel, but
+       the 3 um channels hold no rows, so no gate could be legalized there.
+     - medium
+     - flow/sram_clock_gates.tcl finds each gate by query and fixes it on the
+       free row position nearest its macro's clock pin before global
+       placement; after the clock tree each gate is fed at leaf level.
+     - make check-floorplan (channels stay keep-outs); make check-clock-tree
+       reports each gated SRAM pin's latency and gate-to-pin distance and fails
+       an SRAM pin not behind its own gate (tests/cases/util_faults)
+   * - PR-2
+     - The lock named the 1.0 bench, and the plan kept the 1.0 rule that a
+       commit caught by a core reset runs again on the reset state.
+     - medium
+     - The lock holds the bench as ECO 1 patched it; the written-flag rule is
+       in rtl/csi_regs.sv, the specification, the interface and the model.
+     - the lock check in CI; the commit_reset run of the locked bench on the
+       2.0 RTL and on its netlists (sign-off bench and gate simulation)
+   * - PR-3
+     - Holding scan_en at 1 in shift mode would leave capture and every gate's
+       test enable untimed, and one reference for scan_en would leave the 80
+       clk_cfg scan enables without a hold check.
+     - low
+     - Shift mode keeps release 1.1's plan: scan_en free, timed against each
+       clock whose flops it reaches; the copies between the clocks keep their
+       bounds, with their reason.
+     - shift-mode timing of both revisions' sign-off, with the exceptions
+       counted again on the 2.0 layout (constraints/README.rst)
+   * - PR-4
+     - The power breakdown counted the SRAMs' leakage twice, so its groups did
+       not add up to the total.
+     - low
+     - The power table lists SRAM, sequential, combinational and clock-tree
+       groups, with leakage given as a share inside them.
+     - scripts/power_table.py, which fails unless its groups equal the
+       sign-off's figures (runs/power_1_1.rst, runs/power_2_0.rst)

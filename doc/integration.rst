@@ -13,6 +13,13 @@ the base (runs/base_relayout.rst, commit 301367e), which gave ``SIGNOFF PASS``.
 The release run (runs/release.rst, commit e1037a9) rebuilt the same base
 layout and gave the same figures, and it signed off the reduced revision.
 
+Release 2.0 has the function, outlines, SRAM places and pin plan of release
+1.1, and gates the SRAM clocks and the clocks of the wide registers that load
+rarely, to save power. The figures under Clocks, Scan and test mode and Power
+are release 2.0's, from the sign-off run of its base at commit 1261c15
+(runs/power_2_0.rst, run C). The other sections keep the figures of release
+1.0 named above, since 2.0 changed neither the outline nor the pins.
+
 Outline and SRAMs
 -----------------
 
@@ -127,34 +134,55 @@ and M9 blocked (design review, RR-7).
 Clocks
 ------
 
-The block builds and balances a tree from each clock pin. The insertion delay
-below is the mean clock arrival at the block's registers, SRAM clock pins
-excluded, and the spread runs from the earliest to the latest register. The
-port budgets count from that mean arrival, so the top's registers that exchange
-data with the block should be clocked near it. The last column gives the
-largest distance of a port register from the mean.
+The block builds and balances a tree from each clock pin. The table gives the
+clock arrival at the block's registers and SRAM clock pins, from ``make
+check-clock-tree`` with the sign-off's extraction and without the OCV derates,
+and the largest distance of a port register from the sign-off's mean arrival.
+The port budgets count from that mean, so the top's registers that exchange
+data with the block should be clocked near it.
 
-Base, sign-off run 6 (runs/base_relayout.rst), functional and shift mode alike:
+Release 2.0 base, functional and shift mode alike:
 
 ========= ====== ========== ========== ========= ======== ===================
 clock     corner mean (ps)  earliest   latest    spread   port registers, from
                             (ps)       (ps)      (ps)     the mean (ps)
 ========= ====== ========== ========== ========= ======== ===================
-clk_core  SS     335.5      321.3      350.2     28.9     12.8
-clk_core  TT     240.5      227.1      255.4     28.3     14.4
-clk_core  FF     186.4      171.8      202.7     30.9     15.7
-clk_cfg   SS     232.2      229.4      241.0     11.6     8.8
-clk_cfg   TT     168.2      165.0      177.2     12.2     9.0
-clk_cfg   FF     131.4      127.9      139.8     11.9     8.4
+clk_core  SS     434.9      421.0      466.2     45.2     17.0
+clk_core  FF     239.4      228.7      255.3     26.7     12.5
+clk_cfg   SS     215.7      214.9      223.5     8.6      9.2
+clk_cfg   FF     123.6      122.4      130.8     8.4      7.9
 ========= ====== ========== ========== ========= ======== ===================
 
-The reduced revision keeps the tree and every register in place, and its
-figures in the release run are the same to 0.1 ps: mean clk_core arrival
-335.6 ps at SS, 240.5 at TT and 186.4 at FF, and port skew 12.7 ps at SS.
+The clk_core tree is about 100 ps deeper at SS than in release 1.x (mean
+335.5 ps), and its spread is wider, because 5,101 flops and the 15 SRAMs now
+sit behind clock gates. Port skew at TT is 14.3 ps. The reduced revision keeps
+the tree and every register in place.
 
 The sign-off limits on port skew are 50 ps for clk_core and 200 ps for clk_cfg.
-The worst clock-pin slew is 27.7 ps at TT, against 60 ps. The clocks are
+The worst clock-pin slew is 26.5 ps at TT, against 60 ps. The clocks are
 asynchronous to each other, and both run at 10 ns in scan shift.
+
+In release 2.0 every SRAM clock pin is behind a clock gate of its own (an
+ICGx3), enabled by the SRAM's access enable. The 3 um pin channels hold no
+rows, so before global placement the flow fixes each gate on the free row
+position nearest its SRAM's clock pin. Once the tree is built, each gate is fed
+from the nearby net of the clk_core tree whose arrival, plus the gate's own
+delay (about 83 ps at SS) and the wire to the SRAM, brings the SRAM pin nearest
+the registers' mean arrival. This takes the place of the dedicated SRAM clock
+buffers of release 1.x. The clock-tree check (``make check-clock-tree``)
+reports each SRAM clock pin's latency and its distance from the gate, and fails
+a pin that has no gate of its own.
+
+================================== =========================================
+release 2.0 base                   figure
+================================== =========================================
+SRAM clock pin arrival, SS (ps)    435.6 to 462.8 (register mean 434.9)
+SRAM clock pin arrival, FF (ps)    233.6 to 249.0 (register mean 239.4)
+gate to SRAM clock pin (um)        1.9 to 2.2, and 9.2 for the upper 256x32
+                                   of the stacked pair (coefficient set 0)
+================================== =========================================
+
+The SRAMs are thus clocked within the registers' spread.
 
 Resets
 ------
@@ -258,17 +286,17 @@ number of inversions, so their scan_out gives the complement of the bits
 shifted in.
 
 ====================================== ======== ===== ===============
-chains, release 1.0                    clock    flops scan_out
+chains, release 2.0                    clock    flops scan_out
 ====================================== ======== ===== ===============
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14        clk_core 861   inverted
-2, 5, 7, 10, 13, 15                    clk_core 862   not inverted
+0, 2, 4, 6, 8, 10, 12, 14              clk_core 862   not inverted
+1, 3, 5, 7, 9, 11, 13, 15              clk_core 863   inverted
 16                                     clk_cfg  80    not inverted
 ====================================== ======== ===== ===============
 
-The lengths and polarities come from the project's scan shift simulation
-(``make check-scan``), which passed on the release 1.0 layout. The flow
-stitches the chains again in every release, so the chain lengths of a release
-are those in the output of the scan check of its release run.
+The lengths and polarities come from the scan shift simulation (``make
+check-scan``) on the release 2.0 base at commit 1261c15. The flow stitches the
+chains again in every release, so a release's chains are those in the output
+of the scan check of its release run.
 
 For test, scan_mode is held high. It takes the reset pins around the reset
 synchronizers, so the tester drives each domain's reset directly. To shift,
@@ -280,60 +308,72 @@ The sign-off's shift mode leaves scan_en free, with the scan ports' budget of
 4 ns against each clock at 10 ns, so its buffer tree, the shift paths and
 capture at the test clock are timed at every corner. The tester must therefore
 change scan_en within 4 ns of the clock edge it is launched from, with a
-hold of 0 ns. The layout flow builds the tree for four clk_core periods.
+hold of 0 ns. The layout flow builds the tree for four clk_core periods. It
+builds the tree a second time after the main global placement, because on the
+first 2.0 layout the first tree, built over the scan stitch's own placement,
+had leaves spread over up to 220 um once the main placement had moved the
+flops.
 
 No shift-mode Liberty view is shipped, because a shift view written at SS gave
 the same scan_in and scan_out arcs as the functional view. A top that holds
-scan_en at 1 in its own shift timing must time the clock gates with their test
-enable held at 1. A timer that reads the kit's sequential Liberty as shipped
-passes no rising edge through such a gate and leaves its registers untimed.
+scan_en at 1 in its own shift timing must time every clock gate, the SRAMs'
+included, with its test enable held at 1. A timer that reads the kit's
+sequential Liberty as shipped passes no rising edge through such a gate and
+leaves its registers untimed.
 
 Power
 -----
 
-In sign-off run 6 of the base (runs/base_relayout.rst), power was computed at
-TT (0.7 V) on the activity of the testbench's workload case, which sends five rank-4, 32-port, 38-unit reports back to back over
+Power is computed at TT (0.7 V) on the activity of the testbench's workload
+case, which sends five rank-4, 32-port, 38-unit reports back to back over
 73.4 us with clk_core at 1 ns and LANES = 4. The SRAMs are counted at the
-specification's access powers (3.0 mW per 256x128, 1.2 mW per 256x32, 2.5 mW
-for the 64x256) plus the clock and leakage power of their Liberty views.
+specification's fixed powers (3.0 mW per 256x128, 1.2 mW per 256x32, 2.5 mW
+for the 64x256) plus the clock and leakage power of their Liberty views. The
+specification's limit for release 2.0 is 85 mW at the workload.
 
-============================================= ========== ========
-part                                          power (mW) share
-============================================= ========== ========
-standard cells, clock tree                    6.4        5.6%
-standard cells, registers                     14.1       12.4%
-standard cells, other logic                   10.1       8.9%
-SRAMs, Liberty clock and leakage power        42.5       37.3%
-SRAMs, the specification's access power       40.9       35.9%
-total                                         114.0      100%
-============================================= ========== ========
+The table gives release 1.1 and release 2.0 in mW, from the sign-off runs of
+their bases (run records "Release 1.1 power by unit and group" and "Release 2.0
+power recovery", run C). The SRAM figures are estimates, because the kit's SRAM
+views are characterized at the typical corner only and the fixed power is the
+specification's.
 
-The SRAMs take 83.4 mW, 73% of the total. By type they come to 70.0 mW for
-the twelve 256x128 (34.0 mW from Liberty), 8.1 mW for the two 256x32 (5.7 mW)
-and 5.3 mW for the 64x256 (2.8 mW). The activity comes from a simulation
-without cell delays, so glitch power is not included. The whole block draws
-2.0 mW of leakage, and the SRAMs have 1.9 mW of it.
+=================================== ========= =========
+group                               release   release
+                                    1.1       2.0
+=================================== ========= =========
+SRAMs, Liberty power (estimate)     42.50     7.23
+SRAMs, fixed power (estimate)       40.90     40.90
+sequential cells                    14.10     8.24
+combinational cells                 10.16     9.33
+clock tree                          6.39      4.21
+total                               114.05    69.91
+leakage, inside the groups above    2.05      2.01
+=================================== ========= =========
 
-The reduced revision draws the same 114.0 mW at the workload (release run).
+The SRAM clock gates recovered 36.1 mW and the register clock gates 7.9 mW.
+The reduced revision draws the same power to 0.01 mW. The activity comes from
+a simulation without cell delays, so glitch power is not included.
 
 Static IR drop
 --------------
 
-Sign-off run 6 of the base solved the static drop of each rail at TT, 0.7 V,
-with the 114.0 mW above. It fed each rail from ideal supplies over the whole length of its 31
-M9 straps (y = 1.071 to 123.939 um), and took no other source. The
-specification allows 3% of 0.7 V (21.0 mV) on each rail for the block and chip
-together, since their drops add.
+The sign-off run of the release 2.0 base (run C) solved the static drop of
+each rail at TT, 0.7 V, with that run's power of 69.9 mW. It fed each rail from
+ideal supplies over the whole length of its 31 M9 straps (y = 1.071 to
+123.939 um), and took no other source. The specification allows 3% of 0.7 V
+(21.0 mV) on each rail for the block and chip together, since their drops add.
 
 ===== ========== ========== ================================= ===============
 rail  drop       drop (mV)  worst at (um)                     left to the
                                                               chip
 ===== ========== ========== ================================= ===============
-VDD   1.02%      7.16       256x32 SRAM of coefficient set 0, 1.98% (13.8 mV)
-                            (257.812, 102.744)
-VSS   0.82%      5.76       256x32 SRAM of coefficient set 1, 2.18% (15.2 mV)
+VDD   0.62%      4.33       256x32 SRAM of coefficient set 1, 2.38% (16.7 mV)
+                            (257.812, 59.784)
+VSS   0.56%      3.93       256x32 SRAM of coefficient set 1, 2.44% (17.1 mV)
                             (257.812, 60.168)
 ===== ========== ========== ================================= ===============
+
+Release 1.1 drew 114.0 mW, and its drop was 1.02% on VDD and 0.82% on VSS.
 
 The chip's share covers its whole drop from the bumps to the block's M9
 straps. That includes the drop along the chip's own M9 between bumps, which the
@@ -342,8 +382,8 @@ supply along its length. If the chip feeds the straps at only a few points,
 the block's drop will be larger than the table shows, and the chip's
 analysis should then include the block's grid.
 
-The reduced revision's drop is the same, 1.02% on VDD and 0.82% on VSS
-(release run), because its grid and supply pins are the base's.
+The reduced revision's drop is the same, because its grid and supply pins are
+the base's.
 
 What the reduced revision changes
 ---------------------------------

@@ -403,6 +403,22 @@ accept a transfer from the first cycle after the core synchronizer releases. The
 register port registers a request from the second clk_cfg edge after its
 synchronizer releases, because a registered copy of that reset gates it.
 
+Clock gates
+~~~~~~~~~~~
+
+Every SRAM is clocked through a clock gate in its wrapper, enabled by the
+SRAM's access enable (the signal on ce_in). A macro therefore sees a clock edge
+only in the cycles that read or write it, and between accesses its output holds
+the last word read. Wide registers that load rarely are clocked the same way,
+through a gate enabled by their load condition. Examples are the lanes' word
+buffers, the coefficient exponents and mantissas, and the array and send
+contexts. The block has 115 clock gates, 15 of them for the SRAMs.
+
+Gating changes no port's behaviour in any cycle. The test enable of every gate
+is scan_en, so gated flops shift like the others. From the first clk_core edge
+after the core reset is released, each gated SRAM clock and its enable are
+known.
+
 Register bridge
 ~~~~~~~~~~~~~~~
 
@@ -455,8 +471,9 @@ csi_top                ports, reset synchronizers, output gating
 ====================== =========================================================
 
 Wrappers hold every SRAM (csi_sram_256x128, csi_sram_256x32, csi_sram_64x256),
-clock gate (csi_clock_gate) and synchronizer (csi_sync, csi_reset_sync). The
-interfaces between units are in :doc:`units`.
+clock gate (csi_clock_gate) and synchronizer (csi_sync, csi_reset_sync). Each
+SRAM wrapper contains the clock gate of its macro. The interfaces between units
+are in :doc:`units`.
 
 Size
 ----
@@ -531,3 +548,5 @@ Revision history
 ----------------
 
 Release 1.0 had no written flags, and release 1.1 added them as ECO 1.
+Release 2.0 gates the SRAM clocks and the clocks of the wide registers that
+load rarely, to lower power at the workload.

@@ -11,10 +11,15 @@ Conventions
 * A pulse is high for one cycle. A level holds until the named event.
 * ``*_valid``/``*_ready`` pairs transfer when both are high at an edge.
 * SRAM wrappers give read data in the cycle after the read (one cycle latency).
-  The kit macros drive unknown data after a cycle without a read, so a unit
-  only uses read data in the cycle after its own read.
+  Each wrapper clocks its macro through a clock gate enabled by ``enable``, so
+  between accesses the macro sees no clock edge and its output holds the last
+  word read. The macro models drive unknown data after a clocked cycle without
+  a read, which still occurs in reset and in scan shift, so a unit only uses
+  read data in the cycle after its own read.
 * Register banks with an enable may use csi_clock_gate. It takes ``enable``,
-  ``rst_n`` and ``scan_en`` and keeps the clock running during reset.
+  ``rst_n`` and ``scan_en`` and keeps the clock running during reset. Its
+  ``DRIVE`` parameter is 1 for registers and 3 in the SRAM wrappers, where the
+  stronger cell (ICGx3) drives the macro's clock pin and the wire up to it.
 
 RTL conventions
 ---------------
@@ -55,7 +60,10 @@ rd_data         128   out, valid the cycle after rd_en
 
 The control never lets capture and the array use the same half. If both ports
 hit one bank in a cycle the write wins (a design error that an assertion
-reports).
+reports). Both ports are driven straight from registers in capture and in the
+array, and must stay so. The channel buffer decodes its bank enables from them,
+and each enable must reach its SRAM's clock gate one gate delay ahead of the
+SRAM clock.
 
 Front to csi_ctrl (job handoff):
 
@@ -142,6 +150,55 @@ csi_report_seq packs fields from bit 0 upward, builds the header word itself
 from the send context, marks rpt_first and rpt_last, and pulses ``sent`` when the
 last word is accepted. Its two-entry skid buffer drives the rpt ports from
 registers.
+
+Clock gates and test inputs
+---------------------------
+
+Every unit with a clock gate, and every unit that holds an SRAM wrapper, has a
+``scan_en`` input. In the RTL it comes straight from the block's port and
+reaches nothing but the test enables of the gates.
+
+=============== ======= ===== ===== ============================================
+unit            scan_en gates SRAMs registers behind the unit's own gates
+                since
+=============== ======= ===== ===== ============================================
+csi_capture     1.0     17    0     capture context, power sums of the 16
+                                    port pairs
+csi_regs        1.0     17    0     16 shadow weight registers, active set
+csi_delay_sel   1.0     38    0     energy store, one entry per delay
+csi_chan_buf    2.0     0     10
+csi_coef_buf    2.0     5     4     mantissa word, block exponents of each
+                                    layer
+csi_proj_buf    2.0     0     1
+csi_ctrl        2.0     6     0     array context, window start and offsets of
+                                    each layer, send context
+csi_mac_array   2.0     2     0     first-group and piece registers
+csi_lane        2.0     3     0     two next words and the active words
+csi_quant       2.0     1     0     key counts
+csi_report_seq  2.0     2     0     pack and spare words
+=============== ======= ===== ===== ============================================
+
+Each gate's enable is the load condition of its registers. csi_mac_array
+passes ``scan_en`` on to its lanes, and the lanes' 12 gates are counted under
+csi_lane (3 in each of the 4 lanes). csi_proj_buf also gained ``rst_n`` in
+release 2.0, for the gate of its SRAM.
+
+The three SRAM wrappers have the same ports apart from their widths:
+
+=============== ======= ====== ====== ==========================================
+signal          256x128 256x32 64x256 meaning
+=============== ======= ====== ====== ==========================================
+clk             1       1      1      clk_core, before the wrapper's gate
+rst_n           1       1      1      core reset, opens the gate while low
+scan_en         1       1      1      test enable of the gate
+enable          1       1      1      read or write, enables the gate and
+                                      drives ce_in
+write           1       1      1      write, with enable
+addr            8       8      6      word
+wdata           128     32     256    write data
+rdata           128     32     256    out, valid the cycle after a read and
+                                      held until the next access
+=============== ======= ====== ====== ==========================================
 
 Bench vectors
 -------------

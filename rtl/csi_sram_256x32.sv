@@ -12,7 +12,7 @@ module csi_sram_256x32 (
 
   // The macro's clock pin draws its energy on every edge, enabled or not, so it sees an edge
   // only in the cycles that read or write it. With no edge the output holds its last read word,
-  // as it does with ce_in low.
+  // and the logic still takes read data only in the cycle after its own read.
   logic macro_clk;
 
   csi_clock_gate #(.DRIVE(3)) u_clock_gate (

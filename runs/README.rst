@@ -51,10 +51,25 @@ release 1.1, ECO    957b3db    GDS, release       +32.1      0          +9.9    
 base                           sign-off: PASS
 release 1.1, ECO    957b3db    GDS, release       +32.1      0          +10.0   all free 0     12,171
 reduced                        sign-off: PASS
+2.0 run A, SRAM     11aa174    GDS, whole         +22.2      0          +12.2   --       0     12,282
+gating                         sign-off: slew
+                               at 13 SE pins
+2.0 run B, register 8408db2    GDS, whole         +25.8      0          +5.8    139 GR   0     12,507
+gating                         sign-off: PASS but
+                               for the record
+2.0 run B again     04e9c95    GDS, whole         +25.8      0          +5.8    139 GR   0     12,507
+                               sign-off: PASS
+2.0 run C, SRAM     1261c15    GDS, whole         +36.5      0          +8.6    90 GR    0     12,342
+clocks balanced                sign-off: PASS
+2.0 run C, reduced  1261c15    revision, whole    +36.5      0          +8.6    --       0     12,342
+                               sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
 GDS (worst over modes and corners for hold), and the flow's where it did not.
+For the 2.0 runs the overflow column gives the global router's final overflow
+in tracks ("GR"), which detailed routing cleared with no violation; run A's
+was not kept.
 The records:
 
 * ``first_synthesis.rst``: the lane count from the first synthesis
@@ -68,4 +83,5 @@ The records:
 * ``eco1.rst``: ECO 1, the commit caught by a core reset, on both revisions
 * ``release_1_1.rst``: release 1.1 of all four configurations
 * ``power_1_1.rst``: release 1.1's power by unit and group, which set the changes of release 2.0
+* ``power_2_0.rst``: release 2.0's power recovery, runs A to C
 * ``signoff.csv``: the sign-off command's record of each level

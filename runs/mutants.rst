@@ -47,3 +47,28 @@ The three left are listed here as known survivors:
   zero, so bit 6 of the product never carries into bits 23 to 14 that form the
   angle. A SAT miter of the two expressions is equivalent over all inputs, and
   the model finds no (N3, phi) whose angle changes.
+
+Release 2.0
+-----------
+
+The clock gating of release 2.0 changed the RTL text, so the draw changed. The
+sign-off run of the 2.0 base (commit 1261c15) caught 27 of 30 in the general
+draw and 19 of 20 in the control draw (one more proved equivalent), with
+coverage at 98.6% of lines and 97.8% of branches. Survivors 0 and 4 are the
+ones explained above. The two new ones cannot be reached by the locked bench:
+
+* Survivor 2: ``u_coef_buf.gen_layer[2].unit_exponents[138]`` stuck at 0 (bit
+  3 of a unit exponent). The bench never gives that entry an exponent of 8 or
+  more.
+* Survivor 99: the reset of ``u_ctrl.coef_set`` inverted. Which coefficient set
+  a job uses cannot be seen at the ports, because a job's passes never overlap
+  the next job's.
+
+The bench is locked, so both got unit benches of our own
+(``tests/unit/run_coef_ctrl.sh``, run by ``make unit`` in CI). The coefficient
+buffer bench writes every entry with exponents 25, 6 and 0 in turn and reads
+everything back against the model; the control bench plays the neighbouring
+units with random delays and checks the array and send contexts and
+``coef_set`` against a model in every cycle. Each was seen to fail with its
+mutant applied by hand. Both survivors stand in signoff/pending with this
+reason.

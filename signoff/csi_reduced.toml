@@ -32,8 +32,8 @@ reason = "the reduced revision is an ECO on the base's routed database: the nort
 figure = "die_area_um2"
 max = 41667.67
 
-# A quarter of the base's standard cells may move. The base's layout holds 81,079 of them (the
-# placed_cells figure, which leaves out fill, decap and taps), and 81,079 / 4 = 20,269.
+# A quarter of the base's standard cells may move. The release 2.0 base holds 84,952 of them (the
+# placed_cells figure, which leaves out fill, decap and taps), and 84,952 / 4 = 21,238.
 [[goal]]
 figure = "cells_moved"
-max = 20269
+max = 21238
