@@ -63,6 +63,10 @@ gating                         sign-off: PASS but
 clocks balanced                sign-off: PASS
 2.0 run C, reduced  1261c15    revision, whole    +36.5      0          +8.6    --       0     12,342
                                sign-off: PASS
+release 2.0, base   05da2f0    GDS, release       +36.5      0          +8.6    90 GR    0     12,342
+                               sign-off: PASS
+release 2.0,        05da2f0    GDS, release       +36.5      0          +8.6    --       0     12,342
+reduced                        sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -84,4 +88,5 @@ The records:
 * ``release_1_1.rst``: release 1.1 of all four configurations
 * ``power_1_1.rst``: release 1.1's power by unit and group, which set the changes of release 2.0
 * ``power_2_0.rst``: release 2.0's power recovery, runs A to C
+* ``release_2_0.rst``: release 2.0 of both revisions
 * ``signoff.csv``: the sign-off command's record of each level
