@@ -139,7 +139,7 @@ control               1.77    0.17   -1.60
 resets                0.00    0.00   +0.00
 clock tree            6.36    4.14   -2.22
 ports                 0.23    0.22   -0.01
-================== ======= ======= =======
+------------------ ------- ------- -------
 total               114.05   69.91  -44.14
 ================== ======= ======= =======
 
