@@ -82,6 +82,14 @@ mean of 434.9 ps, and at 233.6 to 249.0 ps at FF against 239.4 ps. Fewer hold
 buffers were needed (cell area 12,342 um2 against 12,507) and setup gained
 10.7 ps. Run C is the release candidate.
 
+Before routing run C we read the placed layout's picture, the global router's
+congestion report and the worst paths. The units sit where release 1.1 had
+them, with each SRAM's gate on the row under its macro. The global router's
+overflow fell from 139 tracks (run B) to 90, in a few gcells of the lane band
+around x = 141 to 147 um, which detailed routing cleared with no violation.
+The worst setup paths at placement were within the lanes, the quantizer and
+capture (logic depth), none through a gate's enable.
+
 The coefficient read keeps its cycle. Slack in ps at SS from a coefficient
 SRAM's read data to each lane's operand registers, from
 ``scripts/timing_paths.tcl`` on each run's extraction:
