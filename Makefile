@@ -183,7 +183,7 @@ clean-flow:
 
 # Verification: the model's self-test, the committed cases against their generator, and the
 # sign-off command's function checks
-.PHONY: model-test cases-check function lanes8 checks ci
+.PHONY: model-test cases-check function function-fast lanes8 checks ci
 
 model-test:
 	python3 model/test_model.py
@@ -196,6 +196,10 @@ cases-check:
 
 function:
 	signoff run signoff/csi.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff_function
+
+# The bench at the 1.2 GHz grade's period
+function-fast:
+	signoff run signoff/csi_fast.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_fast
 
 lanes8:
 	scripts/bench_lanes8.sh $(BUILD)/lanes8
@@ -216,8 +220,19 @@ unit:
 	sh tests/unit/run_dft_delay.sh
 	sh tests/unit/run_coef_ctrl.sh
 
+# The 1.2 GHz grade's design file against its generator, and a copy with another difference, which
+# must fail
+.PHONY: grades grades-bad
+grades:
+	python3 scripts/grade_design.py --check
+
+grades-bad:
+	mkdir -p $(BUILD)
+	sed 's/"seconds": 40/"seconds": 39/' design_fast.json > $(BUILD)/design_fast_bad.json
+	! python3 scripts/grade_design.py --check design.json $(BUILD)/design_fast_bad.json
+
 # What CI runs
-ci: model-test cases-check function unit bench-assertions bench-assertions-bad lanes8 ci-flow
+ci: model-test cases-check grades grades-bad function function-fast unit bench-assertions bench-assertions-bad lanes8 ci-flow
 
 # Own checks of what the sign-off command does not measure, on the final layout, each with its
 # planted faults

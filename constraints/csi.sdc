@@ -1,5 +1,5 @@
-# Constraints of csi_top, shared by every mode; the mode's own file sets csi_mode first.
-# Units are the kit's: ps and fF.
+# Constraints of csi_top, shared by every mode. The mode's own file sets csi_mode first, and
+# csi_core_period for the functional clocks of its speed grade. Units are the kit's: ps and fF.
 
 set csi_shift [expr {$csi_mode eq "shift"}]
 
@@ -8,7 +8,7 @@ if {$csi_shift} {
     set core_period 10000
     set cfg_period 10000
 } else {
-    set core_period 1000
+    set core_period $csi_core_period
     set cfg_period 4000
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]

@@ -33,13 +33,17 @@ make check-floorplan-bad || failed+=(check-floorplan-bad)
 step "equivalence of the placed netlist with the RTL"
 make equivalence || failed+=(equivalence)
 
-step "early sign-off on the placed design"
+step "early sign-off on the placed design, at both speed grades"
 make early || failed+=(early)
+signoff run signoff/csi_fast.toml --early "$build/results/3_place.def" --out "$build/signoff_early_fast" -j "$NUM_CORES" \
+    || failed+=(early-fast)
 
-step "early sign-off of the reduced revision on the synthesized netlist"
+step "early sign-off of the reduced revision on the synthesized netlist, at both speed grades"
 # CI does not place the revision: its level is held to its constraints on the netlist before scan
-signoff run signoff/csi_reduced.toml --early "$build/synth/csi_top.v" --out "$build/signoff_early_reduced" -j "$NUM_CORES" \
-    || failed+=(early-reduced)
+for config in csi_reduced csi_reduced_fast; do
+    signoff run signoff/$config.toml --early "$build/synth/csi_top.v" --out "$build/signoff_early_$config" -j "$NUM_CORES" \
+        || failed+=(early-$config)
+done
 
 step "layout picture"
 make picture || failed+=(picture)

@@ -1,8 +1,7 @@
-include = ["signoff/csi.limits.toml", "signoff/csi_common.toml"]
+include = ["signoff/csi.limits.toml", "signoff/csi_common.toml", "signoff/csi_base.toml"]
 design = "design.json"
 
-# Layout views, written from the final database by the flow
-[files]
-synth = "build/csi/synth/csi_top.v"
-def = "build/csi/results/6_final.def"
-gds = "build/csi/results/6_final.gds"
+# Functional mode at 1.0 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/csi_func.sdc"]

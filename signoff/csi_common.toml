@@ -1,10 +1,6 @@
-# Modes, ports, SRAMs, crossings and scan of csi_top, shared by the sign-off of every revision
+# Modes, ports, SRAMs, crossings and scan of csi_top, shared by the sign-off of every revision and speed grade
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/csi_func.sdc"]
-
+# Scan shift mode, the same at both speed grades. Each grade's configuration adds its functional mode.
 [[mode]]
 name = "shift"
 sdc = ["constraints/csi_shift.sdc"]
