@@ -156,12 +156,16 @@ module csi_capture
   end
 
   // Capture context, loaded by the first beat
+  // The gate's enable comes from registers only. The context follows the active configuration
+  // in every cycle outside a report and its handover, so the first beat's edge loads the same
+  // values as a gate enabled by that beat would, and est_valid never reaches the gate's enable
+  // in its own cycle.
   assign active_beats = 11'(active_config.ports) * 11'(active_config.units);
 
   csi_clock_gate u_context_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (start),
+    .enable    (~in_report & ~waiting),
     .scan_en   (scan_en),
     .gated_clk (context_clk)
   );

@@ -234,15 +234,20 @@ module csi_report_seq (
 
   // Two-entry output buffer. rpt_ready arrives late, so it only steers the head's select and
   // the valid bits. The spare is written on every push behind a full head and marked valid
-  // only when the head stays.
-  logic head_take_spare;
-  logic head_take_push;
-  logic spare_load;
-  logic spare_clk;
+  // only when the head stays. The head's next word is chosen for both values of rpt_ready
+  // first, so that rpt_ready is the last select in front of each head flop.
+  logic        spare_load;
+  logic        spare_clk;
+  logic [65:0] next_if_ready;
+  logic [65:0] next_if_waiting;
+  logic [65:0] head_next;
 
-  assign head_take_spare = spare_valid && rpt_ready;
-  assign head_take_push = !head_valid || (rpt_ready && !spare_valid);
   assign spare_load = push && head_valid;
+  assign next_if_ready = spare_valid ? {spare_first, spare_last, spare_data}
+                                     : {push_first, push_last, push_data};
+  assign next_if_waiting = head_valid ? {head_first, head_last, head_data}
+                                      : {push_first, push_last, push_data};
+  assign head_next = rpt_ready ? next_if_ready : next_if_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,15 +258,7 @@ module csi_report_seq (
       spare_valid <= 1'b0;
     end else begin
       head_valid <= push || (head_valid && (!rpt_ready || spare_valid));
-      if (head_take_spare) begin
-        head_data <= spare_data;
-        head_first <= spare_first;
-        head_last <= spare_last;
-      end else if (head_take_push) begin
-        head_data <= push_data;
-        head_first <= push_first;
-        head_last <= push_last;
-      end
+      {head_first, head_last, head_data} <= head_next;
       spare_valid <= spare_valid ? !rpt_ready : (spare_load && !rpt_ready);
     end
   end

@@ -3,7 +3,8 @@ module csi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic released
 );
 
   logic stage1;
@@ -18,6 +19,9 @@ module csi_reset_sync (
       stage2 <= stage1;
     end
   end
+
+  // The first stage, for copies of the output placed far from here
+  assign released = stage1;
 
   // Shift mode takes the reset pin around the synchronizer. The bypass is built from kit cells
   // so that synthesis cannot fold the pin into a gate that still depends on it when scan_mode

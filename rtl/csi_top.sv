@@ -38,6 +38,7 @@ module csi_top
 
   // Reset synchronizers
   logic core_rst_n;
+  logic core_released;
   logic cfg_rst_n;
   logic core_rst_cfg_n;
 
@@ -45,21 +46,24 @@ module csi_top
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .released  (core_released)
   );
 
   csi_reset_sync u_cfg_reset (
     .clk       (clk_cfg),
     .rst_n_in  (rst_cfg_n),
     .scan_mode (scan_mode),
-    .rst_n_out (cfg_rst_n)
+    .rst_n_out (cfg_rst_n),
+    .released  ()
   );
 
   csi_reset_sync u_core_reset_cfg (
     .clk       (clk_cfg),
     .rst_n_in  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_cfg_n)
+    .rst_n_out (core_rst_cfg_n),
+    .released  ()
   );
 
   // Register bridge and register file
@@ -473,9 +477,28 @@ module csi_top
     .sent        (sent)
   );
 
+  // Port reset gates
+  // Each handshake port of clk_core takes its reset gate from a flop of its own, placed beside
+  // its pins, because the core synchronizer is too far from one edge or the other for the port
+  // budgets. The flop clears with rst_core_n at once and is loaded from the synchronizer's first
+  // stage, so it rises on the same edge as the synchronizer's output and the port opens in the
+  // core's first cycle out of reset, as before.
+  logic est_port_open;
+  logic rpt_port_open;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      est_port_open <= 1'b0;
+      rpt_port_open <= 1'b0;
+    end else begin
+      est_port_open <= core_released;
+      rpt_port_open <= core_released;
+    end
+  end
+
   // Handshake outputs are low while their domain is in reset
-  assign est_ready = capture_ready & core_rst_n;
-  assign rpt_valid = report_valid & core_rst_n;
+  assign est_ready = capture_ready & est_port_open;
+  assign rpt_valid = report_valid & rpt_port_open;
   assign cfg_ack = bridge_ack & cfg_rst_n & core_rst_cfg_n;
 
   // Chains are stitched after placement
