@@ -28,7 +28,7 @@ status=0
 grep -E '^(reset_|clk_core edge|clk_cfg edge|in reset)' "$work/sim.log" || true
 
 # Every figure must be there and pass
-expected="reset_outputs reset_unknown_edges reset_sram_controls reset_first_beat reset_id_read reset_status_read reset_count_read reset_handshakes_low"
+expected="reset_outputs reset_unknown_edges reset_sram_controls reset_port_gates reset_first_beat reset_id_read reset_status_read reset_count_read reset_handshakes_low"
 missing=0
 for figure in $expected; do
     grep -qE "^$figure .* ok$" "$work/sim.log" || missing=$((missing + 1))
