@@ -10,6 +10,7 @@ if {$stage ni {placed final}} {
 }
 set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 source flow/netlist_query.tcl
+source [file join [file dirname [info script]] logic_regions.tcl]
 
 # Flow settings, from the layout configuration
 set settings {}
@@ -411,31 +412,11 @@ set slvt_share [expr {$logic_cells ? 100.0 * $slvt / $logic_cells : 0.0}]
 verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% of %d cells, limit 32%%" $slvt_share $logic_cells]
 
 # Density per logic region: cell area, taps included, over the row area of the region
-set row_bottom [um [[[lindex $columns 0 0] getBBox] yMin]]
-set projection_box [[lindex $projection 0] getBBox]
-set narrow_box [[lindex $columns 12 0] getBBox]
-set regions [list \
-    [list south_band [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] $row_bottom] \
-    [list west_column [um [$core xMin]] $row_bottom $west_column_end $reduced_core_top] \
-    [list east_column $east_column_start $row_bottom [um [$core xMax]] $reduced_core_top] \
-    [list under_projection [um [$narrow_box xMax]] $row_bottom $east_column_start [um [$projection_box yMin]]]]
-set density_limit 70.0
-foreach region $regions {
-    lassign $region name x0 y0 x1 y1
-    set room 0.0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set room [expr {$room + [overlap [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $x0 $y0 $x1 $y1]}]
-    }
-    set used 0.0
-    foreach inst $cells {
-        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        set used [expr {$used + [overlap [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $x0 $y0 $x1 $y1]}]
-    }
-    set density [expr {$room > 0 ? 100.0 * $used / $room : 0.0}]
-    verdict "density $name" [expr {$room > 0 && $density <= $density_limit}] \
-        [format "%.1f%% (%.0f of %.0f um2 of rows), limit %.0f%%" $density $used $room $density_limit]
+set regions [logic_regions $block [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] $reduced_core_top]
+foreach region [region_densities $block $regions] {
+    lassign $region name density used room
+    verdict "density $name" [expr {$room > 0 && $density <= $region_density_limit}] \
+        [format "%.1f%% (%.0f of %.0f um2 of rows), limit %.0f%%" $density $used $room $region_density_limit]
 }
 
 # Scan chains, traced from each scan_in through SI and QN to its scan_out

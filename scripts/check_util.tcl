@@ -1,9 +1,10 @@
-# Utilization and threshold-voltage mix of csi_top: LAYOUT=placed.def openroad -exit -no_init scripts/check_util.tcl
+# Utilization, threshold-voltage mix and region density of csi_top: LAYOUT=final.def openroad -exit -no_init scripts/check_util.tcl
 if {![info exists ::env(LAYOUT)] || ![file exists $::env(LAYOUT)]} {
     puts "check_util FAIL no layout: set LAYOUT to a DEF or database"
     exit 1
 }
 set layout $::env(LAYOUT)
+source [file join [file dirname [info script]] logic_regions.tcl]
 set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 
 # Layout settings
@@ -129,8 +130,21 @@ incr failures [expr {!$passed}]
 puts [format "slvt_pct %.1f limit %s %s (%d of %d cells)" $slvt_share $slvt_limit [expr {$passed ? "ok" : "FAIL"}] $flavours(SL) $cells]
 puts [format "cells %d: RVT %d, LVT %d, SLVT %d; fill and decap %d left out" $cells $flavours(R) $flavours(L) $flavours(SL) $other_physical]
 
+# Density per logic region, as the floorplan check counts it on the placed design
+if {[catch {logic_regions $block [ord::dbu_to_microns $core_x0] [ord::dbu_to_microns $core_y0] [ord::dbu_to_microns $core_x1] [ord::dbu_to_microns $reduced_y1]} regions]} {
+    puts "check_util FAIL no logic regions: $regions"
+    exit 1
+}
+foreach region [region_densities $block $regions] {
+    lassign $region name density used room
+    set passed [expr {$room > 0 && $density <= $region_density_limit}]
+    incr failures [expr {!$passed}]
+    puts [format "density_%s_pct %.1f limit %.0f %s (%.0f um2 of cells and taps over %.0f um2 of rows)" \
+        $name $density $region_density_limit [expr {$passed ? "ok" : "FAIL"}] $used $room]
+}
+
 if {$failures} {
-    puts "check_util FAIL ($failures of 2)"
+    puts "check_util FAIL ($failures of [expr {2 + [llength $regions]}])"
     exit 1
 }
 puts "check_util PASS"

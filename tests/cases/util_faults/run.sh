@@ -24,6 +24,10 @@ expect() {
 LAYOUT="$work/slvt.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/slvt.txt" 2>&1
 expect "SLVT share over 32%" '^slvt_pct .* FAIL' "$work/slvt.txt" $?
 
+# The west end column over the region density limit
+LAYOUT="$work/west_column.def" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/west_column.txt" 2>&1
+expect "west column density over 70%" '^density_west_column_pct .* FAIL' "$work/west_column.txt" $?
+
 # The placed design, before the clock tree and repair, is under the target
 LAYOUT="$placed" "$openroad" -exit -no_init -no_splash scripts/check_util.tcl > "$work/placed.txt" 2>&1
 expect "utilization under the target" '^utilization_pct .* FAIL' "$work/placed.txt" $?
