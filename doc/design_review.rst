@@ -1,18 +1,21 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They
-worked concrete cases through it and reported only faults they could show. A
-second reading of the plan against the requirements found five more cases
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults they could show.
+A second reading of the plan against the requirements found five more cases
 (SR-1 to SR-5), and a reading of the reduced revision's plan and the hand-off
 against the signed-off base as built found eight (RR-1 to RR-8). A reading of
 release 1.0 found one functional defect and two hand-off weaknesses (EC-1 to
 EC-3), fixed by ECO 1 and in the shift-mode constraints. A reading of the
 plan's release 2.0 section against the rest of the plan, the kit's SRAM views
-and the sign-off command's help found four faults (PR-1 to PR-4). Each row gives the failing case, its severity, the fix that is now
-in the specification, and the test or run that covers it. A test named here is a
-run of the top-level testbench, listed in the Runs section of the
-document Top-level testbench, unless the row says otherwise.
+and the sign-off command's help found four faults (PR-1 to PR-4). A reading of
+the plan's release 3.0 section and the draft 1.2 GHz limits, with the budgets
+and mode changes worked at 833 ps, found two (SG-1 and SG-2). Each row gives
+the failing case, its severity, the fix that is now in the specification, and
+the test or run that covers it. A test named here is a run of the top-level
+testbench, listed in the Runs section of the document Top-level testbench,
+unless the row says otherwise.
 
 Findings
 --------
@@ -295,3 +298,42 @@ Findings
        groups, with leakage given as a share inside them.
      - scripts/power_table.py, which fails unless its groups equal the
        sign-off's figures (runs/power_1_1.rst, runs/power_2_0.rst)
+   * - SG-1
+     - At 833 ps the report ports keep 833 - 550 - 30 = 253 ps inside the
+       block. est_ready and rpt_valid were ANDed with the one core reset
+       synchronizer's output, at least half the die's width (about 167 um)
+       from one of the two port edges. About 60 ps clock-to-output, 210 ps of
+       buffered wire and 45 ps of AND gate and port buffer make about 315 ps.
+       At 1.0 GHz the budget was 420 ps, so release 2.0 never showed it. An
+       estimate input that reached a clock gate's enable in its own cycle
+       would have about 245 ps.
+     - high
+     - est_ready and rpt_valid each take their reset gate from a flop of
+       their own beside their pins (est_port_open, rpt_port_open), cleared
+       asynchronously by rst_core_n and loaded from the synchronizer's first
+       stage. The ports still open on the same edge as the synchronizer's
+       output, and the port path is a flop, the AND gate and the pin. The
+       capture context's gate is enabled from registers only, so est_valid
+       reaches no gate's enable in its own cycle, and rpt_ready is the last
+       select in front of each report head flop.
+     - csi_fast and csi_reduced_fast sign-off, slack and clocks; bench reset
+       runs (each reset alone, in mid-traffic, and the first transfer after
+       release); reset simulation reset_port_gates, with a netlist whose rpt
+       port gate has no clear planted to fail it (tests/cases/reset_faults)
+   * - SG-2
+     - The outlines are fixed and the floorplan check holds every logic
+       region to 70%, which leaves the fullest region of release 2.0 about 7%
+       of growth. Upsizing, SLVT, pipeline registers and hold buffers at
+       833 ps can add 10% or more in the lane band, where congestion also
+       peaks. The plan also fixed the outlines from the signed-off cell area,
+       which would have moved the locked die.
+     - high
+     - The outlines stay those of the 1.0 RTL freeze, because the chip's
+       floorplan and the north neighbour are built around them. The area of
+       each logic region after clock tree and hold repair at 833 ps is
+       budgeted before the RTL of 3.0 is frozen, pipelining is preferred to
+       upsizing where the lane band is short, no region goes above 70%, and
+       the reduced outline's utilization is reported against 56% as before.
+       Release 2.0 remains the smaller 1.0 GHz layout.
+     - floorplan check and own utilization check, region densities, on both
+       fast layouts; run record area table

@@ -20,6 +20,35 @@ are release 2.0's, from the sign-off run of its base at commit 1261c15
 (runs/power_2_0.rst, run C). The other sections keep the figures of release
 1.0 named above, since 2.0 changed neither the outline nor the pins.
 
+Release 3.0 adds a 1.2 GHz speed grade on the same outlines, SRAM places and
+pin plan. Every measured figure in these notes is a 1.0 GHz figure of release
+1.0 or 2.0, as its section says.
+
+Speed grades
+------------
+
+The block is signed off at two speed grades, and one layout per revision
+serves both. The chip takes the limits, sign-off configurations and functional
+constraints of the grade at which it runs clk_core.
+
+======= ========= ============================ =============================
+grade   clk_core  limits and configurations    functional constraints
+======= ========= ============================ =============================
+1.0 GHz 1,000 ps  signoff/csi.limits.toml,     constraints/csi_func.sdc
+                  csi and csi_reduced
+1.2 GHz 833 ps    signoff/csi_fast.limits.toml constraints/csi_func_fast.sdc
+                  csi_fast and
+                  csi_reduced_fast
+======= ========= ============================ =============================
+
+Each configuration times the layout, runs the testbench and the workload, and
+takes the power at its own period. The power limit and the SRAM powers follow
+the grade (see Power, and Speed grades in the specification), and the chip's IR
+analysis should take the SRAM powers of its own grade. Port budgets,
+uncertainties, the scan shift mode and the report latency in cycles are the
+same at both grades. A chip that needs 1.0 GHz alone can also take release
+2.0, which is a layout of its own.
+
 Outline and SRAMs
 -----------------
 
@@ -141,7 +170,7 @@ and the largest distance of a port register from the sign-off's mean arrival.
 The port budgets count from that mean, so the top's registers that exchange
 data with the block should be clocked near it.
 
-Release 2.0 base, functional and shift mode alike:
+Release 2.0 base, the 1.0 GHz layout, in functional and shift mode alike:
 
 ========= ====== ========== ========== ========= ======== ===================
 clock     corner mean (ps)  earliest   latest    spread   port registers, from
@@ -174,7 +203,7 @@ reports each SRAM clock pin's latency and its distance from the gate, and fails
 a pin that has no gate of its own.
 
 ================================== =========================================
-release 2.0 base                   figure
+release 2.0 base, 1.0 GHz          figure
 ================================== =========================================
 SRAM clock pin arrival, SS (ps)    435.6 to 462.8 (register mean 434.9)
 SRAM clock pin arrival, FF (ps)    233.6 to 249.0 (register mean 239.4)
@@ -193,15 +222,24 @@ that domain. Both clocks must run while a reset is asserted, for the minimum
 length that the specification gives under Clocks and resets. Sign-off bounds
 the reset inputs at one period of the slower clock, with no hold check.
 
+est_ready and rpt_valid are held low in reset by two flops of their own, one
+beside the est_* pins and one beside the rpt_* pins. rst_core_n clears them at
+once, and they load the first stage of the core synchronizer, so they open on
+the same clk_core edge as the synchronizer's output. An estimate beat held at
+the port while rst_core_n rises therefore transfers at the third clk_core edge
+after the rise, as in release 2.0, and the top sees no change in reset
+behaviour.
+
 Port timing
 -----------
 
 The input and output delays below are the parts of each clock period that
-belong to the top. An input must reach its pin within its input delay after
-the clock edge, and the block delivers an output early enough to leave the top
-its output delay before the next edge. Each delay counts from the mean clock
-arrival given above. Every input is taken as driven by a BUFx2_ASAP7_75t_R and
-every output as loaded with 4 fF. The minimum delay on every port is 0.
+belong to the top, the same at both grades. An input must reach its pin within
+its input delay after the clock edge, and the block delivers an output early
+enough to leave the top its output delay before the next edge. Each delay
+counts from the mean clock arrival given above. Every input is taken as driven
+by a BUFx2_ASAP7_75t_R and every output as loaded with 4 fF. The minimum delay
+on every port is 0.
 
 =================== ======== ========== =========== =========================
 ports               clock    input (ps) output (ps) notes
@@ -216,11 +254,13 @@ scan chain 16       clk_cfg  4,000      4,000       the same
 
 The uncertainties are 30 ps setup and 10 ps hold on clk_core and 120 ps on
 clk_cfg, with 5% on-chip variation (0.95 early, 1.05 late on cell and net
-delays). The register port's crossing into clk_core lies inside the block, so
-the top needs no exception between the clocks for these pins.
+delays). At 833 ps the block keeps 353 ps of the period on est_* and 253 ps on
+rpt_*, after the mean clock arrival and the setup uncertainty, against 520 and
+420 ps at 1,000 ps. The register port's crossing into clk_core lies inside the
+block, so the top needs no exception between the clocks for these pins.
 
-The slack that sign-off run 6 left inside these budgets, at the worst port of
-each group, in ps:
+The slack that sign-off run 6 of release 1.0 left inside these budgets, with
+clk_core at 1,000 ps, at the worst port of each group, in ps:
 
 ==================== ======= ======= ======= ======= ======= =======
 ports                setup   setup   setup   hold    hold    hold
@@ -236,21 +276,24 @@ scan_in, shift       5,358.5 5,539.2 5,631.9 96.6    50.0    23.6
 scan_out, shift      5,369.6 5,528.3 5,613.6 146.4   94.8    67.1
 ==================== ======= ======= ======= ======= ======= =======
 
-The tightest is the setup of rpt_ready at SS, through to the report
-sequencer's head register. The est_ready and rpt_valid outputs are worst from
-the core reset synchronizer, which gates them.
+The tightest was the setup of rpt_ready at SS, through to the report
+sequencer's head register. The est_ready and rpt_valid outputs were worst from
+the core reset synchronizer, which gated them up to release 2.0. Release 3.0
+gates them from the flops beside their pins (see Resets) and makes rpt_ready
+the last select in front of each head flop, so those rows do not carry over.
 
-In the reduced revision the worst setup (+32.1 ps at SS) and hold (+10.3 ps
-at FF) are those of the base. Only the north pins' nets were routed again, so
-the scan ports' shift-mode setup moves from +5.36 to +5.32 ns at SS; the
-register port's slack is not listed separately for the revision.
+In release 1.0's reduced revision the worst setup (+32.1 ps at SS) and hold
+(+10.3 ps at FF) are those of the base. Only the north pins' nets were routed
+again, so the scan ports' shift-mode setup moves from +5.36 to +5.32 ns at SS;
+the register port's slack is not listed separately for the revision.
 
 The top sees the block through the Liberty views, where every time counts from
-the clock edge at the block's clock pin. The ranges below are over each
-group, at 20 ps clock slew, 20 ps data slew and 4 fF load, in ps, from the
-hand-off views of the base built from the layout of sign-off run 6. A negative
-setup time means that data may arrive after the edge at the pin, because the
-block's tree delays the capture. Clock-to-output is given early and late.
+the clock edge at the block's clock pin. The ranges below are over each group,
+at 20 ps clock slew, 20 ps data slew and 4 fF load, in ps, from the hand-off
+views of the base built from the layout of sign-off run 6 (release 1.0,
+1.0 GHz). A negative setup time means that data may arrive after the edge at
+the pin, because the block's tree delays the capture. Clock-to-output is given
+early and late.
 
 ============ ========== ============ ============ ============
 ports        arc        SS           TT           FF
@@ -276,6 +319,9 @@ paths. Timed that way, ``make check-views`` found every est_*, rpt_* and cfg_*
 port within 4.2 ps of the sign-off at every corner. In the same views the
 clock tree appears as min and max clock tree paths. For clk_core at SS with
 20 ps slew on the clock pin, they are 305 to 317 ps and 363 to 380 ps.
+
+The port slack and the Liberty arcs of the release 3.0 layouts at 833 ps, for
+both revisions, follow in the run record of release 3.0.
 
 Scan and test mode
 ------------------
@@ -328,14 +374,16 @@ Power is computed at TT (0.7 V) on the activity of the testbench's workload
 case, which sends five rank-4, 32-port, 38-unit reports back to back over
 73.4 us with clk_core at 1 ns and LANES = 4. The SRAMs are counted at the
 specification's fixed powers (3.0 mW per 256x128, 1.2 mW per 256x32, 2.5 mW
-for the 64x256) plus the clock and leakage power of their Liberty views. The
-specification's limit for release 2.0 is 85 mW at the workload.
+for the 64x256 at 1.0 GHz) plus the clock and leakage power of their Liberty
+views. The specification's limit at the workload is 85 mW at 1.0 GHz. At
+1.2 GHz the same workload runs at 833 ps, the fixed SRAM powers scale with the
+clock, and the limit is 102 mW, the same energy per cycle.
 
-The table gives release 1.1 and release 2.0 in mW, from the sign-off runs of
-their bases (run records "Release 1.1 power by unit and group" and "Release 2.0
-power recovery", run C). The SRAM figures are estimates, because the kit's SRAM
-views are characterized at the typical corner only and the fixed power is the
-specification's.
+The table gives release 1.1 and release 2.0 in mW, both at 1.0 GHz, from the
+sign-off runs of their bases (run records "Release 1.1 power by unit and group"
+and "Release 2.0 power recovery", run C). The SRAM figures are estimates,
+because the kit's SRAM views are characterized at the typical corner only and
+the fixed power is the specification's.
 
 =================================== ========= =========
 group                               release   release
@@ -357,10 +405,10 @@ a simulation without cell delays, so glitch power is not included.
 Static IR drop
 --------------
 
-The sign-off run of the release 2.0 base (run C) solved the static drop of
-each rail at TT, 0.7 V, with that run's power of 69.9 mW. It fed each rail from
-ideal supplies over the whole length of its 31 M9 straps (y = 1.071 to
-123.939 um), and took no other source. The specification allows 3% of 0.7 V
+The sign-off run of the release 2.0 base (run C) solved the static drop of each
+rail at TT, 0.7 V, with that run's power of 69.9 mW at 1.0 GHz. It fed each
+rail from ideal supplies over the whole length of its 31 M9 straps (y = 1.071
+to 123.939 um), and took no other source. The specification allows 3% of 0.7 V
 (21.0 mV) on each rail for the block and chip together, since their drops add.
 
 ===== ========== ========== ================================= ===============
@@ -374,6 +422,9 @@ VSS   0.56%      3.93       256x32 SRAM of coefficient set 1, 2.44% (17.1 mV)
 ===== ========== ========== ================================= ===============
 
 Release 1.1 drew 114.0 mW, and its drop was 1.02% on VDD and 0.82% on VSS.
+At 1.2 GHz the block draws more power, with the higher SRAM powers of that
+grade, so its drop will be larger. That figure follows in the run record of
+release 3.0.
 
 The chip's share covers its whole drop from the bumps to the block's M9
 straps. That includes the drop along the chip's own M9 between bumps, which the

@@ -29,7 +29,7 @@ north    scan_en      in     1     --        shift enable
 north    scan_mode    in     1     --        test mode, bypasses reset synchronizers
 north    scan_in      in     17    --        chain inputs, chain 16 on clk_cfg
 north    scan_out     out    17    --        chain outputs (low in functional RTL)
-south    clk_core     in     1     --        1.0 GHz
+south    clk_core     in     1     --        1.0 or 1.2 GHz, by speed grade
 south    clk_cfg      in     1     --        250 MHz, asynchronous to clk_core
 south    rst_core_n   in     1     --        core reset, active low
 south    rst_cfg_n    in     1     --        register-port reset, active low
@@ -43,10 +43,13 @@ Estimate stream
 A beat transfers at a rising clk_core edge with est_valid and est_ready high.
 est_data, est_last and est_valid must hold while est_valid is high and
 est_ready is low. est_ready may be low in any cycle (see the flow-control rules
-in :doc:`specification`), and it is always low while the core is in reset. The
-first beat after a core reset, and the first beat after a beat with est_last,
-starts a report. A report whose beat count differs from P x N3 of its context is
-dropped. A report that starts while the block is not configured is discarded.
+in :doc:`specification`), and it is always low while the core is in reset. It
+can first be high in the cycle after the core reset synchronizer releases, so a
+beat held at the port while rst_core_n rises transfers at the third clk_core
+edge after the rise. The first beat after a core reset, and the first beat
+after a beat with est_last, starts a report. A report whose beat count differs
+from P x N3 of its context is dropped. A report that starts while the block is
+not configured is discarded.
 
 Report stream
 -------------
@@ -54,8 +57,11 @@ Report stream
 A word transfers at a rising clk_core edge with rpt_valid and rpt_ready high.
 rpt_data, rpt_first and rpt_last hold while rpt_valid is high and rpt_ready is
 low. rpt_valid is low while the core is in reset, even before the first clock
-edge. A core reset can cut a report. The encoder must discard any unfinished
-report when it sees rpt_first, which marks the first word of every report.
+edge, and can first be high in the cycle after the core reset synchronizer
+releases. Like est_ready, it is gated in reset by a flop of its own beside its
+pins (see Clocks and resets in :doc:`specification`). A core reset can cut a
+report. The encoder must discard any unfinished report when it sees rpt_first,
+which marks the first word of every report.
 
 Words are filled from bit 0 upward, and a field that does not fit the rest of a
 word continues at bit 0 of the next. Every layer starts on a new word, and the

@@ -11,8 +11,8 @@ valid/ready stream. A request/acknowledge register port on its own clock carries
 the configuration.
 
 The block is one flat hard macro in ASAP7. Everything except the clk_cfg side of
-the register bridge runs on clk_core at 1.0 GHz. The ports, registers and report
-format are in :doc:`interface`. This document defines the function bit-exactly,
+the register bridge runs on clk_core, at 1.0 GHz or 1.2 GHz by speed grade. The
+ports, registers and report format are in :doc:`interface`. This document defines the function bit-exactly,
 so the reference model and the RTL must agree on every report word.
 
 Notation
@@ -358,23 +358,76 @@ beat with est_last to the edge that accepts the word with rpt_last, with
 rpt_ready held high. The bound is stated at 8 lanes, so a 4-lane build is held
 to twice the cycles.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, outlines, SRAM
+places and pins. They differ in the clk_core period and in what follows from it.
+
+===================================== ================ ================
+figure                                1.0 GHz          1.2 GHz
+===================================== ================ ================
+clk_core period, functional mode      1,000 ps         833 ps
+clk_cfg period, functional mode       4 ns             4 ns
+both clocks in scan shift             10 ns            10 ns
+est_* budget, input and output        450 ps           450 ps
+rpt_* budget, input and output        550 ps           550 ps
+cfg_* budget, input and output        1,600 ps         1,600 ps
+left inside the block, est_*          520 ps           353 ps
+left inside the block, rpt_*          420 ps           253 ps
+SRAM power, each 256x128              3.0 mW           3.6 mW
+SRAM power, each 256x32               1.2 mW           1.44 mW
+SRAM power, the 64x256                2.5 mW           3.0 mW
+SRAM power, all 15                    40.9 mW          49.1 mW
+power at the workload, at most        85 mW            102 mW
+report latency at 8 lanes, at most    7,500 cycles     7,500 cycles
+                                      (7.5 us)         (about 6.25 us)
+===================================== ================ ================
+
+The port budgets keep their picoseconds at both grades, because the logic and
+wires of the estimator and the encoder do not get faster with this block. What
+is left inside the block is the period less the budget and the 30 ps setup
+uncertainty, counted from the mean clock arrival. For the report ports at
+1.2 GHz that is 833 - 550 - 30 = 253 ps, and for the estimate ports
+833 - 450 - 30 = 353 ps. The SRAM powers scale with the clock and are used for
+both the static IR drop and the power figure. The power goal of 102 mW is the
+same energy per cycle as 85 mW at 1.0 GHz, about 85 pJ. Uncertainties, OCV,
+corners, the IR drop limit, the routing layers, the SLVT share and the outlines
+are the same at both grades.
+
+With 253 ps left, every port path must be short. est_ready and rpt_valid leave
+from a port gate flop beside their pins through one AND gate (see Clocks and
+resets), rpt_ready is the last select in front of each flop of the report head,
+and no estimate input reaches a clock gate's enable in its own cycle.
+
+One layout per revision serves both grades. It is built with the flow's
+constraints at 833 ps, and each grade has sign-off configurations of its own:
+csi and csi_reduced at 1.0 GHz, csi_fast and csi_reduced_fast at 1.2 GHz. Each
+configuration times the layout, runs the testbench and the workload, and takes
+the power at its own period against its own limits. The same layout must
+therefore also stay within 85 mW when it runs at 1.0 GHz. Release 2.0 remains
+a layout of its own for 1.0 GHz alone.
+
 Clocks and resets
 -----------------
 
-========== ======= =========================================================
-clock      period  clocks
-========== ======= =========================================================
-clk_core   1.0 ns  everything except the clk_cfg side of the register bridge
-clk_cfg    4.0 ns  request, field and read-data registers of the bridge
-========== ======= =========================================================
+========== ======== ======== ==================================================
+clock      1.0 GHz  1.2 GHz  clocks
+========== ======== ======== ==================================================
+clk_core   1.0 ns   0.833 ns everything except the clk_cfg side of the register
+                             bridge
+clk_cfg    4.0 ns   4.0 ns   request, field and read-data registers of the
+                             bridge
+========== ======== ======== ==================================================
 
 The clocks are asynchronous to each other. Both run at 10 ns in scan shift.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. rst_core_n also has a synchronizer in
-clk_cfg. Every other flop has a synchronous reset from its domain's synchronizer,
-so it maps to a scan flop. The clock-gate wrapper ORs the domain reset into the
-enable, so gated registers are reset too. In shift mode scan_mode takes the reset
-pins around the synchronizers.
+clk_cfg. Every other flop, apart from the two port gates described below, has a
+synchronous reset from its domain's synchronizer, so it maps to a scan flop. The
+clock-gate wrapper ORs the domain reset into the enable, so gated registers are
+reset too. In shift mode scan_mode takes the reset pins around the
+synchronizers.
 
 Each reset clears its own domain only.
 
@@ -395,13 +448,31 @@ rst_cfg_n  cfg_ack falls at once and the request register clears, so the
 ========== ==================================================================
 
 The minimum length of each reset is 16 clk_core cycles and 4 clk_cfg cycles,
-whichever is longer (16 ns at the nominal periods), with both clocks running. That covers the two-flop synchronizers in both
+whichever is longer (16 ns at both grades), with both clocks running. That covers the two-flop synchronizers in both
 domains (3 cycles of the slower clock) and the round trip of the request and
 acknowledge levels, so a handshake in flight is cleared on both sides before
 release. A reset may be released in any cycle. The estimate and report ports
 accept a transfer from the first cycle after the core synchronizer releases. The
 register port registers a request from the second clk_cfg edge after its
 synchronizer releases, because a registered copy of that reset gates it.
+
+est_ready and rpt_valid are each ANDed with a port gate of their own
+(est_port_open and rpt_port_open), a flop placed beside the pins of its port.
+Both flops are cleared asynchronously by rst_core_n and load the core
+synchronizer's first stage at every clk_core edge. They fall with the reset at
+once and rise on the same edge as the synchronizer's output, which is the
+behaviour of release 2.0. For example, an estimate beat held at the port while
+rst_core_n rises transfers at the third clk_core edge after the rise (one edge
+later if the rise falls within the synchronizer's recovery window). Like the
+synchronizer's second stage, a gate samples a first stage that is still low at
+the first edge after the release, so a release close to that edge cannot open
+it early. The gates are not on a scan chain, because the kit has no scan flop
+with an asynchronous clear.
+
+We use these gates because the one core synchronizer cannot sit near both port
+edges. Its output wire to the far edge alone takes about 200 ps at SS, which
+does not fit in the 253 ps of the report ports at 1.2 GHz. With a gate beside the
+pins the port path is a flop, the AND gate and the pin.
 
 Clock gates
 ~~~~~~~~~~~
@@ -413,6 +484,15 @@ the last word read. Wide registers that load rarely are clocked the same way,
 through a gate enabled by their load condition. Examples are the lanes' word
 buffers, the coefficient exponents and mantissas, and the array and send
 contexts. The block has 115 clock gates, 15 of them for the SRAMs.
+
+The capture context is the exception. Its gate is enabled while capture is
+neither in a report nor waiting to hand one over, which is decoded from
+registers only. The context then follows the active configuration in every such
+cycle and holds from the first beat until the handover, so the edge that
+accepts the first beat loads the same values as in release 2.0. est_valid
+therefore never reaches a gate's enable in its own cycle. Such a path would
+have to arrive ahead of the gate's own clock, which runs ahead of the
+registers' clock, and that leaves an estimate input too little of its 353 ps.
 
 Gating changes no port's behaviour in any cycle. The test enable of every gate
 is scan_en, so gated flops shift like the others. From the first clk_core edge
@@ -467,7 +547,7 @@ csi_regs               register file, commit check, status, core side of the
 csi_cfg_bridge         clk_cfg side of the bridge
 csi_ctrl               array and send contexts, pass scheduler, ownership of
                        half, coefficient set and projection buffer
-csi_top                ports, reset synchronizers, output gating
+csi_top                ports, reset synchronizers, port gates, output gating
 ====================== =========================================================
 
 Wrappers hold every SRAM (csi_sram_256x128, csi_sram_256x32, csi_sram_64x256),
@@ -544,9 +624,21 @@ columns of 33.91 um. The row spans 39.9 to 123.9 um and the logic band under it
 is about 38.8 um tall. The floorplan check holds
 every logic region to 70% density.
 
+Release 3.0 keeps both outlines, because the chip's floorplan and the north
+neighbour are built around them. The closure at 833 ps (upsizing, threshold
+swaps, pipeline registers and hold buffers) must therefore fit in the logic
+regions as they are, with none above 70%. The area of each region after clock
+tree and hold repair at 833 ps is budgeted before the RTL of 3.0 is frozen,
+and where the lane band is short of area we pipeline rather than upsize. The
+reduced outline's utilization is still reported against its 56%.
+
 Revision history
 ----------------
 
 Release 1.0 had no written flags, and release 1.1 added them as ECO 1.
 Release 2.0 gates the SRAM clocks and the clocks of the wide registers that
-load rarely, to lower power at the workload.
+load rarely, to lower power at the workload. Release 3.0 adds the 1.2 GHz
+grade on the same outlines. It adds the port gates beside the estimate and
+report pins, enables the capture context's gate from registers, and makes
+rpt_ready the last select in front of the report head. No port behaviour
+changes.

@@ -27,7 +27,11 @@ RTL conventions
 * SystemVerilog, one module per file, one statement per line, types from
   ``csi_pkg``.
 * Every flop has the synchronous active-low reset ``rst_n``, so it maps to a scan
-  flop. Only the reset synchronizers have an asynchronous reset. No latches.
+  flop. Only the reset synchronizers and the two port gates in csi_top
+  (est_port_open and rpt_port_open) have an asynchronous reset. No latches.
+* csi_reset_sync gives its first stage as ``released`` besides its output
+  ``rst_n_out``. csi_top loads the port gates from the core synchronizer's
+  ``released``, so they rise on the same edge as its ``rst_n_out``.
 * SRAMs, clock gates and synchronizers are used only through their wrappers
   (csi_sram_*, csi_clock_gate, csi_sync, csi_reset_sync).
 * Every unit is pipelined for 1.0 GHz at the slow corner with scan flops, clock
@@ -149,7 +153,9 @@ field_last      1     last field of the report
 csi_report_seq packs fields from bit 0 upward, builds the header word itself
 from the send context, marks rpt_first and rpt_last, and pulses ``sent`` when the
 last word is accepted. Its two-entry skid buffer drives the rpt ports from
-registers.
+registers. The head's next word is chosen for both values of rpt_ready
+beforehand, so rpt_ready is the last select in front of each head flop and
+otherwise steers only the valid bits.
 
 Clock gates and test inputs
 ---------------------------
@@ -178,10 +184,12 @@ csi_quant       2.0     1     0     key counts
 csi_report_seq  2.0     2     0     pack and spare words
 =============== ======= ===== ===== ============================================
 
-Each gate's enable is the load condition of its registers. csi_mac_array
-passes ``scan_en`` on to its lanes, and the lanes' 12 gates are counted under
-csi_lane (3 in each of the 4 lanes). csi_proj_buf also gained ``rst_n`` in
-release 2.0, for the gate of its SRAM.
+Each gate's enable is the load condition of its registers, except in
+csi_capture. There the context gate is enabled outside a report and its
+handover, from registers only, and the context loads the active set at every
+edge that it sees. csi_mac_array passes ``scan_en`` on to its lanes, and the
+lanes' 12 gates are counted under csi_lane (3 in each of the 4 lanes).
+csi_proj_buf also gained ``rst_n`` in release 2.0, for the gate of its SRAM.
 
 The three SRAM wrappers have the same ports apart from their widths:
 
