@@ -3,8 +3,7 @@ module csi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out,
-  output logic released
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -19,9 +18,6 @@ module csi_reset_sync (
       stage2 <= stage1;
     end
   end
-
-  // The first stage, for copies of the output placed far from here
-  assign released = stage1;
 
   // Shift mode takes the reset pin around the synchronizer. The bypass is built from kit cells
   // so that synthesis cannot fold the pin into a gate that still depends on it when scan_mode

@@ -38,7 +38,6 @@ module csi_top
 
   // Reset synchronizers
   logic core_rst_n;
-  logic core_released;
   logic cfg_rst_n;
   logic core_rst_cfg_n;
 
@@ -46,24 +45,21 @@ module csi_top
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n),
-    .released  (core_released)
+    .rst_n_out (core_rst_n)
   );
 
   csi_reset_sync u_cfg_reset (
     .clk       (clk_cfg),
     .rst_n_in  (rst_cfg_n),
     .scan_mode (scan_mode),
-    .rst_n_out (cfg_rst_n),
-    .released  ()
+    .rst_n_out (cfg_rst_n)
   );
 
   csi_reset_sync u_core_reset_cfg (
     .clk       (clk_cfg),
     .rst_n_in  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_cfg_n),
-    .released  ()
+    .rst_n_out (core_rst_cfg_n)
   );
 
   // Register bridge and register file
@@ -477,27 +473,24 @@ module csi_top
     .sent        (sent)
   );
 
-  // Port reset gates
-  // Each handshake port of clk_core takes its reset gate from a flop of its own, placed beside
-  // its pins, because the core synchronizer is too far from one edge or the other for the port
-  // budgets. The flop clears with rst_core_n at once and is loaded from the synchronizer's first
-  // stage, so it rises on the same edge as the synchronizer's output and the port opens in the
-  // core's first cycle out of reset, as before.
-  logic est_port_open;
+  // Report port reset gate
+  // rpt_valid takes its reset gate from a flop of its own beside the report pins, because the core
+  // synchronizer is too far from that edge for the report budget. The flop clears with rst_core_n
+  // at once and opens one cycle after the core leaves reset, when no report word can be ready yet.
+  // est_ready keeps the synchronizer's output, because a beat held across a reset must be taken in
+  // the core's first cycle out of reset, and its budget leaves room for the wire.
   logic rpt_port_open;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      est_port_open <= 1'b0;
       rpt_port_open <= 1'b0;
     end else begin
-      est_port_open <= core_released;
-      rpt_port_open <= core_released;
+      rpt_port_open <= core_rst_n;
     end
   end
 
   // Handshake outputs are low while their domain is in reset
-  assign est_ready = capture_ready & est_port_open;
+  assign est_ready = capture_ready & core_rst_n;
   assign rpt_valid = report_valid & rpt_port_open;
   assign cfg_ack = bridge_ack & cfg_rst_n & core_rst_cfg_n;
 

@@ -159,18 +159,18 @@ module reset_tb;
     end
   end
 
-  // Port reset gates beside the est and rpt pins: cleared from the reset's first instant, then equal to
-  // the core synchronizer's output at every edge
-  wire port_gates_closed_n = dut.\est_port_open$_DFF_PN0_ .QN & dut.\rpt_port_open$_DFF_PN0_ .QN;
-  wire [2:0] release_stages_n = {dut.\est_port_open$_DFF_PN0_ .QN, dut.\rpt_port_open$_DFF_PN0_ .QN,
-                                 dut.\u_core_reset.stage2$_DFF_PN0_ .QN};
+  // Report port reset gate beside the rpt pins: cleared from the reset's first instant, then one
+  // edge behind the core synchronizer's output
+  wire port_gate_closed_n = dut.\rpt_port_open$_DFF_PN0_ .QN;
+  wire core_closed_n = dut.\u_core_reset.stage2$_DFF_PN0_ .QN;
+  logic core_closed_before_n = 1'b1;
   int port_gate_faults = 0;
   int port_gate_edges = 0;
 
   initial begin
     #(CORE_NS / 8);
-    if (port_gates_closed_n !== 1'b1) begin
-      $display("port gates not cleared at %0t", $time);
+    if (port_gate_closed_n !== 1'b1) begin
+      $display("port gate not cleared at %0t", $time);
       port_gate_faults++;
     end
   end
@@ -178,18 +178,20 @@ module reset_tb;
   always @(posedge clk_core) begin
     #(CORE_NS / 4);
     if (!released) begin
-      if (port_gates_closed_n !== 1'b1) begin
+      if (port_gate_closed_n !== 1'b1) begin
         port_gate_faults++;
       end
     end else begin
       port_gate_edges++;
-      if (release_stages_n !== 3'b000 && release_stages_n !== 3'b111) begin
+      if (port_gate_closed_n !== core_closed_before_n) begin
         if (port_gate_faults < 5) begin
-          $display("clk_core edge %0d after release: port gates and synchronizer %b", core_edges, release_stages_n);
+          $display("clk_core edge %0d after release: port gate %b, synchronizer one edge before %b",
+                   core_edges, port_gate_closed_n, core_closed_before_n);
         end
         port_gate_faults++;
       end
     end
+    core_closed_before_n = core_closed_n;
   end
 
   // Four-phase register read
@@ -280,8 +282,8 @@ module reset_tb;
     check("reset_id_read", id === 32'h4353_4901, $sformatf("0x%08h after %0d clk_cfg edges", id, id_cycles));
     check("reset_status_read", status === 32'h0000_0004, $sformatf("0x%08h, unconfigured set by the discarded report", status));
     check("reset_count_read", count === 32'h0001_0000, $sformatf("0x%08h, one report discarded", count));
-    check("reset_port_gates", port_gate_faults == 0 && release_stages_n === 3'b000,
-          $sformatf("2 port gate flops cleared in reset and equal to the core synchronizer at %0d edges after release, %0d faults",
+    check("reset_port_gates", port_gate_faults == 0 && port_gate_closed_n === 1'b0,
+          $sformatf("the rpt port gate flop cleared in reset and one edge behind the core synchronizer at %0d edges after release, %0d faults",
                     port_gate_edges, port_gate_faults));
     check("reset_handshakes_low", reset_faults == 0, $sformatf("est_ready, rpt_valid and cfg_ack low at every edge in reset, %0d faults", reset_faults));
     if (failures) begin
