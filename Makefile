@@ -5,6 +5,9 @@ TOP        = csi_top
 BUILD      = build/$(DESIGN)
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Synthesis and layout repeat exactly only at one thread count, so they keep theirs whatever
+# NUM_CORES gives the checks
+LAYOUT_THREADS = 6
 OPENROAD  ?= openroad
 
 include tools/tools.mk
@@ -27,7 +30,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     LOG_DIR=$(BUILD)/logs \
     REPORTS_DIR=$(BUILD)/reports \
     OBJECTS_DIR=$(BUILD)/objects \
-    NUM_CORES=$(NUM_CORES) \
+    NUM_CORES=$(LAYOUT_THREADS) \
     OPENROAD_EXE=$(PNR_EXE) \
     CTS_ARGS='$(PNR_CTS_ARGS)' \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*' \
@@ -44,7 +47,7 @@ $(BUILD)/rtl_files.f: design.json
 
 $(SYNTH_NETLIST): $(RTL_LIST) $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/dev/null)) $(FLOW_SDC) constraints/csi.sdc tools/synth.tcl
 	mkdir -p $(BUILD)/synth
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) $(SYNTHESIZE) $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) $(SYNTHESIZE) $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
 	    || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-04|Warning' $(BUILD)/synth/synth.log || true
 

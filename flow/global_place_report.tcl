@@ -1,3 +1,11 @@
+# The partial blockages that hold the fullest logic regions at 55% serve global placement only:
+# legalizing counts them as full, and the taps and edge cells under them would fail its check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 source flow/scan_enable_rebuild.tcl
 
 # Global placement leaves cells over the SRAM pin edges, where no row is, and legalizing moves them

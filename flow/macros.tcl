@@ -120,6 +120,22 @@ for {set pair 0} {$pair < [llength $columns]} {incr pair 2} {
                                   [ord::dbu_to_microns [$east_box xMin]] [ord::dbu_to_microns $top]]
 }
 
+# Logic regions that fill most as the tree, hold repair and timing repair add cells: the column west
+# of the first channel bank and the room under the projection buffer. At 833 ps they grew by 13
+# points after global placement, past the floorplan check's 70%. A partial blockage at 85% holds them
+# near 55% in global placement, whose own target is 65%. They are taken away after global placement.
+set first_bank [$block findInst {u_chan_buf.gen_bank[0].u_sram.u_macro}]
+set narrow [$block findInst {u_coef_buf.gen_set[1].u_narrow.u_macro}]
+set projection [$block findInst {u_proj_buf.u_sram.u_macro}]
+set core [$block getCoreArea]
+set bank_box [$first_bank getBBox]
+set narrow_box [$narrow getBBox]
+set projection_box [$projection getBBox]
+create_blockage -max_density 85 -region [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$bank_box yMin]] \
+    [ord::dbu_to_microns [$bank_box xMin]] [ord::dbu_to_microns [$bank_box yMax]]]
+create_blockage -max_density 85 -region [list [ord::dbu_to_microns [$narrow_box xMax]] [ord::dbu_to_microns [$bank_box yMin]] \
+    [ord::dbu_to_microns [$projection_box xMax]] [ord::dbu_to_microns [$projection_box yMin]]]
+
 foreach inst $placed {
     set box [$inst getBBox]
     puts [format "macro %-45s %-16s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \

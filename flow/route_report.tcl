@@ -1,3 +1,19 @@
+# Port budgets on the global routes
+# The constraints are read again, so that the port delays count from the registers' mean clock
+# arrival on the routed tree: the reference register picked after the tree sat 21 ps past the
+# mean here, which hid 20 ps of the rpt_ready paths' shortfall from the repair. Setup is then
+# repaired once more, and the moved cells' nets are routed again.
+set ::clock_tree_built 1
+source $::env(CSI_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # Timing on the global routes after their repair, and the routed placement as DEF
 set reports $::env(REPORTS_DIR)
 report_worst_slack -max > $reports/global_route_timing.txt
