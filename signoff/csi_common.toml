@@ -1,9 +1,7 @@
 # Modes, ports, SRAMs, crossings and scan of csi_top, shared by the sign-off of every revision and speed grade
 
-# Scan shift mode, the same at both speed grades. Each grade's configuration adds its functional mode.
-[[mode]]
-name = "shift"
-sdc = ["constraints/csi_shift.sdc"]
+# Modes are set by each configuration, the functional mode first: the power check takes the
+# workload's period from it. The shift mode is the same at both speed grades.
 
 # Port drivers and loads, and the budgets of the modes that the specification leaves open
 [[timing.port]]
