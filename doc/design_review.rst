@@ -308,11 +308,12 @@ Findings
        estimate input that reached a clock gate's enable in its own cycle
        would have about 245 ps.
      - high
-     - est_ready and rpt_valid each take their reset gate from a flop of
-       their own beside their pins (est_port_open, rpt_port_open), cleared
-       asynchronously by rst_core_n and loaded from the synchronizer's first
-       stage. The ports still open on the same edge as the synchronizer's
-       output, and the port path is a flop, the AND gate and the pin. The
+     - rpt_valid takes its reset gate from a flop of its own beside its pins
+       (rpt_port_open), cleared asynchronously by rst_core_n and loaded from
+       the synchronizer's output, so the report port path is a flop, the AND
+       gate and the pin. est_ready keeps the synchronizer's output, inside its
+       353 ps: a flop of its own would either miss the held beat's third edge
+       or load the synchronizer's first stage twice. The
        capture context's gate is enabled from registers only, so est_valid
        reaches no gate's enable in its own cycle, and rpt_ready is the last
        select in front of each report head flop.

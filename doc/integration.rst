@@ -222,13 +222,12 @@ that domain. Both clocks must run while a reset is asserted, for the minimum
 length that the specification gives under Clocks and resets. Sign-off bounds
 the reset inputs at one period of the slower clock, with no hold check.
 
-est_ready and rpt_valid are held low in reset by two flops of their own, one
-beside the est_* pins and one beside the rpt_* pins. rst_core_n clears them at
-once, and they load the first stage of the core synchronizer, so they open on
-the same clk_core edge as the synchronizer's output. An estimate beat held at
-the port while rst_core_n rises therefore transfers at the third clk_core edge
-after the rise, as in release 2.0, and the top sees no change in reset
-behaviour.
+est_ready is held low in reset by the core synchronizer's output, as in
+release 2.0, so an estimate beat held at the port while rst_core_n rises
+transfers at the third clk_core edge after the rise. rpt_valid is held low by a
+flop of its own beside the rpt_* pins, which rst_core_n clears at once and which
+opens one edge after the synchronizer's output. No report word is ready that
+early, so the top sees no change in reset behaviour.
 
 Port timing
 -----------

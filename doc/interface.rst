@@ -57,9 +57,9 @@ Report stream
 A word transfers at a rising clk_core edge with rpt_valid and rpt_ready high.
 rpt_data, rpt_first and rpt_last hold while rpt_valid is high and rpt_ready is
 low. rpt_valid is low while the core is in reset, even before the first clock
-edge, and can first be high in the cycle after the core reset synchronizer
-releases. Like est_ready, it is gated in reset by a flop of its own beside its
-pins (see Clocks and resets in :doc:`specification`). A core reset can cut a
+edge, and can first be high two cycles after the core reset synchronizer
+releases. It is gated in reset by a flop of its own beside its pins (see Clocks
+and resets in :doc:`specification`). A core reset can cut a
 report. The encoder must discard any unfinished report when it sees rpt_first,
 which marks the first word of every report.
 

@@ -395,10 +395,11 @@ same energy per cycle as 85 mW at 1.0 GHz, about 85 pJ. Uncertainties, OCV,
 corners, the IR drop limit, the routing layers, the SLVT share and the outlines
 are the same at both grades.
 
-With 253 ps left, every port path must be short. est_ready and rpt_valid leave
-from a port gate flop beside their pins through one AND gate (see Clocks and
-resets), rpt_ready is the last select in front of each flop of the report head,
-and no estimate input reaches a clock gate's enable in its own cycle.
+With 253 ps left, every port path must be short. rpt_valid leaves from a port
+gate flop beside the report pins through one AND gate (see Clocks and resets),
+rpt_ready is the last select in front of each flop of the report head, and no
+estimate input reaches a clock gate's enable in its own cycle. est_ready keeps
+the core synchronizer's output, inside its 353 ps.
 
 One layout per revision serves both grades. It is built with the flow's
 constraints at 833 ps, and each grade has sign-off configurations of its own:
@@ -423,7 +424,7 @@ clk_cfg    4.0 ns   4.0 ns   request, field and read-data registers of the
 The clocks are asynchronous to each other. Both run at 10 ns in scan shift.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. rst_core_n also has a synchronizer in
-clk_cfg. Every other flop, apart from the two port gates described below, has a
+clk_cfg. Every other flop, apart from the report port gate described below, has a
 synchronous reset from its domain's synchronizer, so it maps to a scan flop. The
 clock-gate wrapper ORs the domain reset into the enable, so gated registers are
 reset too. In shift mode scan_mode takes the reset pins around the
@@ -456,23 +457,27 @@ accept a transfer from the first cycle after the core synchronizer releases. The
 register port registers a request from the second clk_cfg edge after its
 synchronizer releases, because a registered copy of that reset gates it.
 
-est_ready and rpt_valid are each ANDed with a port gate of their own
-(est_port_open and rpt_port_open), a flop placed beside the pins of its port.
-Both flops are cleared asynchronously by rst_core_n and load the core
-synchronizer's first stage at every clk_core edge. They fall with the reset at
-once and rise on the same edge as the synchronizer's output, which is the
-behaviour of release 2.0. For example, an estimate beat held at the port while
-rst_core_n rises transfers at the third clk_core edge after the rise (one edge
-later if the rise falls within the synchronizer's recovery window). Like the
-synchronizer's second stage, a gate samples a first stage that is still low at
-the first edge after the release, so a release close to that edge cannot open
-it early. The gates are not on a scan chain, because the kit has no scan flop
-with an asynchronous clear.
+est_ready is ANDed with the core synchronizer's output, and rpt_valid with a
+port gate of its own (rpt_port_open), a flop placed beside the report pins. The
+flop is cleared asynchronously by rst_core_n and loads the synchronizer's output
+at every clk_core edge, so it falls with the reset at once and rises one edge
+after the core leaves reset. No report word can be ready in the core's first
+cycle, so the report port behaves as before. For example, an estimate beat held
+at the port while rst_core_n rises transfers at the third clk_core edge after
+the rise (one edge later if the rise falls within the synchronizer's recovery
+window), and the first report word can follow no earlier than a cycle after
+that. The gate is not on a scan chain, because the kit has no scan flop with an
+asynchronous clear.
 
-We use these gates because the one core synchronizer cannot sit near both port
+We use the gate because the one core synchronizer cannot sit near both port
 edges. Its output wire to the far edge alone takes about 200 ps at SS, which
 does not fit in the 253 ps of the report ports at 1.2 GHz. With a gate beside the
-pins the port path is a flop, the AND gate and the pin.
+pins the report port path is a flop, the AND gate and the pin. est_ready cannot
+take a flop of its own. Loaded from the synchronizer's output it would open a
+cycle after the core and miss the held beat's third edge, and loaded from the
+synchronizer's first stage it would give that stage a second load, which a
+two-flop synchronizer must not have. Its 353 ps leave room for the
+synchronizer's wire to the west edge.
 
 Clock gates
 ~~~~~~~~~~~
@@ -547,7 +552,7 @@ csi_regs               register file, commit check, status, core side of the
 csi_cfg_bridge         clk_cfg side of the bridge
 csi_ctrl               array and send contexts, pass scheduler, ownership of
                        half, coefficient set and projection buffer
-csi_top                ports, reset synchronizers, port gates, output gating
+csi_top                ports, reset synchronizers, report port gate, output gating
 ====================== =========================================================
 
 Wrappers hold every SRAM (csi_sram_256x128, csi_sram_256x32, csi_sram_64x256),
@@ -638,7 +643,6 @@ Revision history
 Release 1.0 had no written flags, and release 1.1 added them as ECO 1.
 Release 2.0 gates the SRAM clocks and the clocks of the wide registers that
 load rarely, to lower power at the workload. Release 3.0 adds the 1.2 GHz
-grade on the same outlines. It adds the port gates beside the estimate and
-report pins, enables the capture context's gate from registers, and makes
+grade on the same outlines. It adds a port gate beside the report pins, enables the capture context's gate from registers, and makes
 rpt_ready the last select in front of the report head. No port behaviour
 changes.

@@ -27,11 +27,8 @@ RTL conventions
 * SystemVerilog, one module per file, one statement per line, types from
   ``csi_pkg``.
 * Every flop has the synchronous active-low reset ``rst_n``, so it maps to a scan
-  flop. Only the reset synchronizers and the two port gates in csi_top
-  (est_port_open and rpt_port_open) have an asynchronous reset. No latches.
-* csi_reset_sync gives its first stage as ``released`` besides its output
-  ``rst_n_out``. csi_top loads the port gates from the core synchronizer's
-  ``released``, so they rise on the same edge as its ``rst_n_out``.
+  flop. Only the reset synchronizers and the report port gate in csi_top
+  (rpt_port_open) have an asynchronous reset. No latches.
 * SRAMs, clock gates and synchronizers are used only through their wrappers
   (csi_sram_*, csi_clock_gate, csi_sync, csi_reset_sync).
 * Every unit is pipelined for 1.0 GHz at the slow corner with scan flops, clock
