@@ -504,7 +504,7 @@ foreach side {max min} word {setup hold} {
     set report($word) $text
 }
 
-if {$mode eq "func"} {
+if {[string match func* $mode]} {
     # Five worst setup endpoints
     set ends [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
     if {[llength $ends] < 5} {

@@ -31,8 +31,8 @@ reason = "the reduced revision is an ECO on the base's routed database: the nort
 figure = "die_area_um2"
 max = 41667.67
 
-# A quarter of the base's standard cells may move. The release 2.0 base holds 84,952 of them (the
-# placed_cells figure, which leaves out fill, decap and taps), and 84,952 / 4 = 21,238.
+# A quarter of the base's standard cells may move. The release 3.0 base holds 84,605 of them (the
+# placed_cells figure, which leaves out fill, decap and taps), and 84,605 / 4 = 21,151.
 [[goal]]
 figure = "cells_moved"
-max = 21238
+max = 21151
