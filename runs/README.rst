@@ -89,4 +89,5 @@ The records:
 * ``power_1_1.rst``: release 1.1's power by unit and group, which set the changes of release 2.0
 * ``power_2_0.rst``: release 2.0's power recovery, runs A to C
 * ``release_2_0.rst``: release 2.0 of both revisions
+* ``speed_grade_3_0.rst``: release 3.0's 1.2 GHz grade, the measurement of 2.0 at 833 ps and the trials
 * ``signoff.csv``: the sign-off command's record of each level
