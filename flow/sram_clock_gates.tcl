@@ -15,9 +15,7 @@ proc site_free {block inst x y} {
             return 0
         }
     }
-    # Partial blockages only thin out global placement, so a gate may sit under one
     foreach blockage [$block getBlockages] {
-        if {[$blockage getMaxDensity] > 0} continue
         set box [$blockage getBBox]
         if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
             return 0
