@@ -1,36 +1,36 @@
 name,figure,value
 csi,bench_lanes,4
 csi,bench_report_latency_cycles,14238
-csi,cell_area_um2,12344.9
+csi,cell_area_um2,12403.1
 csi,core_area_um2,40679.1
 csi,die_area_um2,44327.3
 csi,excepted_endpoints,28310
 csi,exceptions,14
-csi,hold_slack_ns,0.0106
+csi,hold_slack_ns,0.003125
 csi,max_delays_ns,15
 csi,period_ns,1
-csi,power_mw,70.9886
+csi,power_mw,71.6309
 csi,report_latency_at_8_lanes,7119
-csi,setup_slack_ns,0.175998
+csi,setup_slack_ns,0.174113
 csi,synth_cells,62712
 csi,timed_endpoints,73989
-csi,wire_length_um,669780
+csi,wire_length_um,669639
 csi_fast,bench_lanes,4
 csi_fast,bench_report_latency_cycles,14238
-csi_fast,cell_area_um2,12344.9
+csi_fast,cell_area_um2,12403.1
 csi_fast,core_area_um2,40679.1
 csi_fast,die_area_um2,44327.3
 csi_fast,excepted_endpoints,28310
 csi_fast,exceptions,14
-csi_fast,hold_slack_ns,0.0106
+csi_fast,hold_slack_ns,0.003125
 csi_fast,max_delays_ns,14.833
 csi_fast,period_ns,0.833
-csi_fast,power_mw,84.6612
+csi_fast,power_mw,85.421
 csi_fast,report_latency_at_8_lanes,7119
-csi_fast,setup_slack_ns,0.008998
+csi_fast,setup_slack_ns,0.007113
 csi_fast,synth_cells,62712
 csi_fast,timed_endpoints,73989
-csi_fast,wire_length_um,669780
+csi_fast,wire_length_um,669639
 csi_reduced,bench_lanes,4
 csi_reduced,bench_report_latency_cycles,14238
 csi_reduced,cell_area_um2,12342.4

@@ -129,4 +129,55 @@ a5        blockages at 85%                 +15.4         +8.2      none
 a6        a5 and a 10 ps setup margin      +4.8 flow     -12.2 GR  none
 base4     est_ready on the synchronizer    +9.0 sign-off +10.6     none
                                                                    (port skew 45.8 ps)
+b5        port leaves near the mean on the +7.1 sign-off +3.1      none
+          global routes, missed hold
+          repaired there
+b6        b5 with SRAM gates allowed under -13.9 flow    --        none
+          the partial blockages
 ========= ================================ ============= ========= ===================
+
+b5 is the candidate layout (flow of commit 77574da, which rebuilds base4's
+placement and tree and b5's routes). Its fast-grade sign-off of slack and clocks
+passed (``PASS slack 39 of 39``, ``PASS clocks 16 of 16``). It moved one port
+leaf (``clkbuf_leaf_203_clk_core +49.7 ps from the mean ... aimed 3.1 ps
+off``). Its SRAM gates sit 1.9 to 2.2 um from their clock pins but for the
+narrow coefficient set 0 and the projection buffer, 38.4 and 35.5 um away,
+because the gate placement counts the partial blockages as full. Letting the
+gates sit under them (b6) changed the placement and left rpt_ready 29.0 ps
+short on the global routes, so that change was taken back. The b5 clock tree
+has a mean latency of 441.4 ps at SS (2.0: 434.9 ps), a skew of 73.0 ps, and
+SRAM clock pins from 417.4 to 489.1 ps (``scripts/check_clock_tree.tcl``).
+
+Both grades on b5
+-----------------
+
+Whole ``signoff run --record`` of b5 at both grades (commit 77574da's layout):
+
+========================= ============ ============= ==============
+figure                    2.0, 1.0 GHz b5, 1.0 GHz   b5, 1.2 GHz
+========================= ============ ============= ==============
+verdict                   PASS         PASS csi      PASS csi_fast
+setup at SS (ps)          +36.5        +174.1        +7.1
+hold, worst corner (ps)   +8.6         +3.1          +3.1
+power at the workload     69.91 mW     71.63 mW      85.42 mW
+(goal)                    (85)         (85)          (102)
+leakage (mW)              2.01         2.10          2.10
+IR drop                   0.62%        0.62%         0.74%
+cell area (um2)           12,342       12,403        12,403
+placed cells              84,952       84,615        84,615
+SLVT share                6.4%         15.7%         15.7%
+========================= ============ ============= ==============
+
+The record check is not applicable in a ``--record`` run. The reduced revision
+was cut from b5 by the same stage (0 cells added, resized or moved, 177 nets
+routed again, timing met before routing).
+
+Not done
+--------
+
+The reduced revision's sign-off at both grades was running when this record was
+written, the fast grade's
+hand-off views are not finished, and release 3.0 has not been run. The rpt_ready
+paths into the report head are the class that limits 833 ps: their margin moved
+between +6 and -29 ps on the global routes from trial to trial, with the head
+registers' clock arrival against the mean.
