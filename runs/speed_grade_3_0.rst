@@ -175,8 +175,9 @@ routed again, timing met before routing).
 Not done
 --------
 
-The reduced revision's sign-off at both grades was running when this record was
-written, the fast grade's
+The reduced revision's whole sign-off at both grades was running when this
+record was written (every check reached had passed; mutants, gate simulation
+and DRC were still running), the fast grade's
 hand-off views are not finished, and release 3.0 has not been run. The rpt_ready
 paths into the report head are the class that limits 833 ps: their margin moved
 between +6 and -29 ps on the global routes from trial to trial, with the head
