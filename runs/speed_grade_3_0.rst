@@ -175,9 +175,9 @@ routed again, timing met before routing).
 Not done
 --------
 
-The reduced revision's whole sign-off at both grades was running when this
-record was written (every check reached had passed; mutants, gate simulation
-and DRC were still running), the fast grade's
+The reduced revision cut from b5 passed whole ``--record`` runs at both grades
+(``SIGNOFF PASS csi_reduced: 29 passed``, setup +173.6 ps; ``SIGNOFF PASS
+csi_reduced_fast: 29 passed``, setup +6.6 ps, 85.42 mW). Still open: the fast grade's
 hand-off views are not finished, and release 3.0 has not been run. The rpt_ready
 paths into the report head are the class that limits 833 ps: their margin moved
 between +6 and -29 ps on the global routes from trial to trial, with the head
