@@ -30,3 +30,6 @@ GATE_SIM_ENV = POPPY=$(POPPY) LAYPNR=$(LAYPNR)
 
 # Functional ECO: the netlist update that flow/eco.tcl sources on the routed database
 ECO_UPDATE_HOOK = tools/eco_update.tcl
+
+# Hand-off Liberty views: laypnr's own timing settings, sourced before the model is written
+VIEWS_TIMING_HOOK = tools/views_timing.tcl
