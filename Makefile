@@ -87,7 +87,7 @@ $(RESULTS)/cts.scripts: flow/cts_sram_clocks.tcl flow/cts_repair.tcl tools/tools
 	rm -f $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 	touch $@
 
-$(RESULTS)/route.scripts: $(wildcard flow/route_*.tcl)
+$(RESULTS)/route.scripts: $(wildcard flow/route_*.tcl) flow/port_clock_leaves.tcl
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
@@ -134,23 +134,26 @@ picture:
 pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.def doc/layout_base.png
 
-# Sign-off of both revisions: the base from a clean tree to GDS and its sign-off, then the reduced
-# revision from that fresh base database (its stage starts from the base's sign-off extraction),
-# then the views of each. Every part runs whatever failed before it, and the target fails at the
-# end if any part failed. SIGNOFF_FLAGS=--release gives the release run.
+# Sign-off of both revisions at both speed grades: the base from a clean tree to GDS and its
+# sign-off, then the reduced revision from that fresh base database (its stage starts from the
+# base's sign-off extraction), then the views of each. A whole sign-off run takes most of the
+# memory, so the four run one after another. Every part runs whatever failed before it, and the
+# target fails at the end if any part failed. SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
     check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced
-SIGNOFF_PARTS  = gds pictures signoff-base $(BASE_CHECKS) views-base check-views-base \
-    reduced picture-reduced signoff-reduced $(REDUCED_CHECKS) views-reduced check-views-reduced \
+SIGNOFF_PARTS  = gds pictures signoff-base signoff-base-fast $(BASE_CHECKS) views-base check-views-base \
+    views-base-fast check-views-base-fast reduced picture-reduced signoff-reduced signoff-reduced-fast \
+    $(REDUCED_CHECKS) views-reduced check-views-reduced views-reduced-fast check-views-reduced-fast \
     bench-assertions bench-assertions-bad
 
-.PHONY: signoff signoff-base signoff-reduced views-base views-reduced check-views-base check-views-reduced
+.PHONY: signoff signoff-base signoff-base-fast signoff-reduced signoff-reduced-fast views-base views-reduced check-views-base check-views-reduced \
+    views-base-fast views-reduced-fast check-views-base-fast check-views-reduced-fast
 
 signoff:
-	rm -rf $(BUILD) $(REDUCED) build/signoff/csi build/signoff/csi_reduced
+	rm -rf $(BUILD) $(REDUCED) build/signoff/csi build/signoff/csi_reduced build/signoff/csi_fast build/signoff/csi_reduced_fast
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "== $$part ($$(date +%H:%M:%S))"; \
@@ -162,8 +165,14 @@ signoff:
 signoff-base:
 	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-base-fast:
+	signoff run signoff/csi_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 signoff-reduced:
 	signoff run signoff/csi_reduced.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-reduced-fast:
+	signoff run signoff/csi_reduced_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 views-base:
 	$(MAKE) --no-print-directory views REVISION=csi
@@ -176,6 +185,19 @@ check-views-base:
 
 check-views-reduced:
 	$(MAKE) --no-print-directory check-views REVISION=csi_reduced
+
+# The 1.2 GHz grade's functional SDC and Liberty, beside the views above
+views-base-fast:
+	$(MAKE) --no-print-directory views REVISION=csi GRADE=fast
+
+views-reduced-fast:
+	$(MAKE) --no-print-directory views REVISION=csi_reduced GRADE=fast
+
+check-views-base-fast:
+	$(MAKE) --no-print-directory check-views REVISION=csi GRADE=fast
+
+check-views-reduced-fast:
+	$(MAKE) --no-print-directory check-views REVISION=csi_reduced GRADE=fast
 
 # The flow part of CI
 ci-flow:

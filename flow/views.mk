@@ -1,15 +1,21 @@
-# Hand-off views of one revision (REVISION = csi or csi_reduced), from its final layout:
-# make views REVISION=csi_reduced
+# Hand-off views of one revision (REVISION = csi or csi_reduced) at one speed grade (GRADE empty for
+# 1.0 GHz, fast for 1.2 GHz), from its final layout:
+# make views REVISION=csi_reduced GRADE=fast
 
 REVISION      ?= csi
+GRADE         ?=
+GRADE_SUFFIX   = $(if $(GRADE),_$(GRADE))
 VIEWS_FROM    ?= build/$(REVISION)/results
 VIEWS_DIR     ?= build/$(REVISION)/views
-VIEWS_SIGNOFF ?= build/signoff/$(REVISION)
+VIEWS_SIGNOFF ?= build/signoff/$(REVISION)$(GRADE_SUFFIX)
 VIEWS_JOBS    ?= 4
 STA           ?= sta
 
+# Both grades share one layout, so their views share one folder: the physical views and the shift
+# mode's SDC serve both, and each grade adds its own functional SDC and Liberty.
 VIEWS_CORNERS = SS TT FF
-VIEWS_MODES   = func shift
+VIEWS_FUNC    = func$(GRADE_SUFFIX)
+VIEWS_MODES   = $(VIEWS_FUNC) shift
 
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_KIT  = $(VIEWS_WORK)/kit.txt
@@ -17,7 +23,7 @@ VIEWS_ENV  = VIEWS_KIT=$(VIEWS_KIT) VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_DEF
 
 VIEWS_SPEF    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/csi_top_$(corner).spef)
 VIEWS_SDC     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/csi_top_$(mode).sdc)
-VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/csi_top_func_$(corner).lib)
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/csi_top_$(VIEWS_FUNC)_$(corner).lib)
 VIEWS_NETLIST = $(VIEWS_DIR)/csi_top.v $(VIEWS_DIR)/csi_top_physical.v
 VIEWS_ALL     = $(VIEWS_DIR)/csi_top.gds $(VIEWS_DIR)/csi_top.lef $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) \
                 $(VIEWS_LIBERTY) $(VIEWS_DIR)/source.txt
@@ -53,22 +59,24 @@ $(VIEWS_SPEF) &: $(VIEWS_FROM)/6_final.def $(VIEWS_KIT) flow/views_spef.tcl flow
 	$(VIEWS_ENV) $(OPENROAD) -no_splash -exit -no_init -threads 1 flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/spef.log; exit 1)
 
-$(VIEWS_DIR)/csi_top_%.sdc: $(VIEWS_FROM)/6_final.odb $(VIEWS_SPEF) $(wildcard constraints/*.sdc) flow/views_sdc.tcl flow/views_kit.tcl
+$(VIEWS_SDC): $(VIEWS_DIR)/csi_top_%.sdc: $(VIEWS_FROM)/6_final.odb $(VIEWS_SPEF) constraints/csi_%.sdc $(wildcard constraints/*.sdc) \
+        flow/views_sdc.tcl flow/views_kit.tcl
 	$(VIEWS_ENV) VIEWS_MODE=$* $(PNR_EXE) -exit -no_init flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	    || (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
 
-$(VIEWS_DIR)/csi_top_func_%.lib: $(VIEWS_FROM)/6_final.odb $(VIEWS_SPEF) $(wildcard constraints/*.sdc) flow/views_liberty.tcl flow/views_kit.tcl
-	$(VIEWS_ENV) VIEWS_MODE=func VIEWS_CORNER=$* $(PNR_EXE) -exit -no_init flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_func_$*.log 2>&1 \
-	    || (tail -20 $(VIEWS_WORK)/liberty_func_$*.log; exit 1)
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/csi_top_$(VIEWS_FUNC)_%.lib: $(VIEWS_FROM)/6_final.odb $(VIEWS_SPEF) constraints/csi_$(VIEWS_FUNC).sdc \
+        $(wildcard constraints/*.sdc) flow/views_liberty.tcl flow/views_kit.tcl $(VIEWS_TIMING_HOOK)
+	$(VIEWS_ENV) VIEWS_TIMING_HOOK=$(VIEWS_TIMING_HOOK) VIEWS_MODE=$(VIEWS_FUNC) VIEWS_CORNER=$* $(PNR_EXE) -exit -no_init flow/views_liberty.tcl \
+	    > $(VIEWS_WORK)/liberty_$(VIEWS_FUNC)_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/liberty_$(VIEWS_FUNC)_$*.log; exit 1)
 
-# Own check of the views against the layout and the sign-off run of the same layout
+# Own check of the grade's views against the layout and the grade's sign-off run of the same layout
 VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FROM=$(VIEWS_FROM) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_KIT=$(VIEWS_KIT) \
-    PNR_EXE=$(PNR_EXE) STA=$(STA) VIEWS_JOBS=$(VIEWS_JOBS)
+    VIEWS_GRADE=$(GRADE) VIEWS_TIMING_HOOK=$(VIEWS_TIMING_HOOK) PNR_EXE=$(PNR_EXE) STA=$(STA) VIEWS_JOBS=$(VIEWS_JOBS)
 
 check-views: $(VIEWS_ALL)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --layout $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) --kit $(VIEWS_KIT) \
-	    --layout-tool $(PNR_EXE) --timer $(STA) --jobs $(VIEWS_JOBS) --work $(VIEWS_WORK)/check
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --grade '$(GRADE)' --layout $(VIEWS_FROM) --signoff $(VIEWS_SIGNOFF) \
+	    --kit $(VIEWS_KIT) --layout-tool $(PNR_EXE) --timer $(STA) --jobs $(VIEWS_JOBS) --work $(VIEWS_WORK)/check$(GRADE_SUFFIX)
 
 # The same check on planted faults; it must fail on each
 check-views-bad: $(VIEWS_ALL)
-	$(VIEWS_CHECK_ENV) tests/cases/views_faults/run.sh $(VIEWS_WORK)/faults
+	$(VIEWS_CHECK_ENV) tests/cases/views_faults/run.sh $(VIEWS_WORK)/faults$(GRADE_SUFFIX)

@@ -1,4 +1,4 @@
-# Liberty timing view of one mode ($VIEWS_MODE) at one corner ($VIEWS_CORNER)
+# Liberty timing view of one functional mode ($VIEWS_MODE: func or func_fast) at one corner ($VIEWS_CORNER)
 source [file dirname [info script]]/views_kit.tcl
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
@@ -10,6 +10,7 @@ foreach library [corner_libraries $corner] {
     read_liberty $library
 }
 read_db $::env(VIEWS_DB)
+source $::env(VIEWS_TIMING_HOOK)
 read_spef $views/csi_top_$corner.spef
 
 # The mode's constraints without the drivers at the inputs, since the top drives the pins itself.

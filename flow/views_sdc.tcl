@@ -1,4 +1,4 @@
-# Shipped constraints of one mode ($VIEWS_MODE), written with the clock tree built
+# Shipped constraints of one mode ($VIEWS_MODE: func, func_fast or shift), written with the clock tree built
 source [file dirname [info script]]/views_kit.tcl
 set mode $::env(VIEWS_MODE)
 set views $::env(VIEWS_DIR)
@@ -40,7 +40,11 @@ foreach pattern {{^\s*source\s} {/opt/} {csi_mode} {_SS_|_TT_|_FF_}} {
         error "the written constraints still hold '$line'"
     }
 }
+# Title line from the mode's constraint file
+set handle [open constraints/csi_$mode.sdc]
+set title [string trimleft [gets $handle] "# "]
+close $handle
 set handle [open $views/csi_top_$mode.sdc w]
-puts $handle "# csi_top, $mode mode, from the routed layout with the clock tree built; times in ps, loads in fF"
+puts $handle "# $title, from the routed layout with the clock tree built; times in ps, loads in fF"
 puts -nonewline $handle $text
 close $handle

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -12,13 +13,14 @@ import sys
 from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
+# Modes as the sign-off names them. The views of the 1.2 GHz grade call the functional mode func_fast.
 MODES = ["func", "shift"]
 LIBERTY_MODE = "func"
 KIT_VARIABLES = {"SS": "WC_NLDM_LIB_FILES", "TT": "TC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
 PORT_GROUPS = ["est_", "rpt_", "cfg_"]
 
-# A view's port slack against the sign-off's; both take the same derates, so only table lookup and
-# the model's merging of paths part them.
+# A view's port slack against the netlist's with the same SDC; both take the same derates, so only
+# table lookup and the model's merging of paths part them.
 LIBERTY_TOLERANCE_PS = 5.0
 # The shipped SDC carries one reference pin per clock for all corners, and the sign-off picks its own
 # at each corner, so worst slacks may also differ by the two pins' difference in early or late arrival.
@@ -222,6 +224,7 @@ def judge_lef(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", required=True, type=Path)
+    parser.add_argument("--grade", default="", help="speed grade of the views: empty for 1.0 GHz, fast for 1.2 GHz")
     parser.add_argument("--layout", required=True, type=Path, help="folder of the final layout (6_final.odb)")
     parser.add_argument("--signoff", required=True, type=Path, help="output folder of a whole sign-off run")
     parser.add_argument("--kit", required=True)
@@ -233,6 +236,7 @@ def main():
     arguments = parser.parse_args()
     parts = arguments.only.split(",")
     views = arguments.views
+    view_modes = {"func": "func" + (f"_{arguments.grade}" if arguments.grade else ""), "shift": "shift"}
     arguments.work.mkdir(parents=True, exist_ok=True)
     here = Path(__file__).resolve().parent
     tcl = str(here / "check_views.tcl")
@@ -254,8 +258,20 @@ def main():
             f"{report_path} judged the DEF {judged[0][:12] if judged else 'none'}, the views come from "
             f"{source.get('6_final.def', 'none')[:12]}")
 
+    # It must also have timed each mode with the constraint file that the views were written with
+    for mode in MODES:
+        constraints = f"constraints/csi_{view_modes[mode]}.sdc"
+        try:
+            digest = hashlib.sha256((here.parent / constraints).read_bytes()).hexdigest()
+        except OSError as error:
+            verdict(f"signoff constraints {view_modes[mode]}", False, str(error))
+            continue
+        timed = report["inputs"].get(constraints)
+        verdict(f"signoff constraints {view_modes[mode]}", timed == digest,
+                f"{report_path} timed {constraints} {timed[:12] if timed else 'not at all'}, the views were written with {digest[:12]}")
+
     kit = read_kit(arguments.kit)
-    sdc_text = {mode: (views / f"csi_top_{mode}.sdc").read_text() for mode in MODES}
+    sdc_text = {mode: (views / f"csi_top_{view_modes[mode]}.sdc").read_text() for mode in MODES}
     signoff_timing = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -287,15 +303,17 @@ def main():
                 run_session, [arguments.timer, "-no_splash", "-exit", tcl],
                 {"CHECK_PART": "sdc", "CHECK_LIBERTY": " ".join(libraries),
                  "CHECK_NETLIST": str(views / "csi_top.v"), "CHECK_SPEF": str(views / f"csi_top_{corner}.spef"),
-                 "CHECK_SDC": str(views / f"csi_top_{mode}.sdc"),
-                 "CHECK_REFERENCE_PINS": " ".join("{" + pin + "}" for pin in pins)},
-                arguments.work / f"sdc_{mode}_{corner}.log")
+                 "CHECK_SDC": str(views / f"csi_top_{view_modes[mode]}.sdc"),
+                 "CHECK_REFERENCE_PINS": " ".join("{" + pin + "}" for pin in pins),
+                 **({"CHECK_PORT_SLACKS": "1"} if "liberty" in parts and mode == LIBERTY_MODE else {})},
+                arguments.work / f"sdc_{view_modes[mode]}_{corner}.log")
 
     # Shipped SDC: worst setup and hold against the sign-off's
     arrivals = {}
+    allowances = {}
     for (mode, corner), job in sdc_jobs.items():
         text, error = job.result()
-        name = f"sdc {mode} {corner}"
+        name = f"sdc {view_modes[mode]} {corner}"
         if text is None:
             verdict(name, False, error)
             continue
@@ -317,6 +335,7 @@ def main():
                 if measured[other][0] == clock:
                     moved = max(abs(measured[other][1] - early), abs(measured[other][2] - late))
                     allowance = max(allowance, SDC_TOLERANCE_PS + moved)
+        allowances[mode, corner] = allowance - SDC_TOLERANCE_PS
         if "sdc" not in parts:
             continue
         worst = dict(re.findall(r"^worst (setup|hold) (-?[\d.]+)$", text, re.M))
@@ -336,7 +355,7 @@ def main():
         liberty_jobs = {}
         for corner in CORNERS:
             name = f"liberty {corner}"
-            view = views / f"csi_top_{LIBERTY_MODE}_{corner}.lib"
+            view = views / f"csi_top_{view_modes[LIBERTY_MODE]}_{corner}.lib"
             if (LIBERTY_MODE, corner) not in arrivals or not view.exists():
                 verdict(name, False, f"no view {view} or no clock arrivals from the netlist session")
                 continue
@@ -364,7 +383,7 @@ def main():
                 port = start if end.startswith("u_block/") else end
                 view_slacks[side][port] = float(slack)
             # Least period of each clock, which the timer finds from the netlist's own paths
-            view_text = (views / f"csi_top_{LIBERTY_MODE}_{corner}.lib").read_text()
+            view_text = (views / f"csi_top_{view_modes[LIBERTY_MODE]}_{corner}.lib").read_text()
             view_periods = dict(re.findall(r'related_pin : "(\w+)";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([\d.]+)"\)',
                                            view_text))
             netlist_periods = dict(re.findall(r"^(\w+) period_min = ([\d.]+)", sdc_jobs[LIBERTY_MODE, corner].result()[0], re.M))
@@ -378,13 +397,23 @@ def main():
                         f"least period {float(view_periods[clock]):.1f} ps in the view, {float(netlist_periods[clock]):.1f} ps "
                         f"from the netlist, allowed {PERIOD_TOLERANCE_PS:g} ps apart")
 
+            # Each port's view slack against the netlist's worst slack over all the port's paths, both
+            # with the shipped SDC. The sign-off lists each endpoint once, with its worst start point,
+            # so a port whose worst path ends where another start is worse has no figure of its own
+            # there (est_valid to ready_q, which est_last limits). Against the sign-off's figures,
+            # where it gives them, the view may only be more pessimistic.
             signoff_slacks = signoff_timing[LIBERTY_MODE, corner][0]
+            netlist_slacks = {"max": {}, "min": {}}
+            for side, port, slack in re.findall(r"^port_slack (max|min) (\S+) (\S+)$", sdc_jobs[LIBERTY_MODE, corner].result()[0], re.M):
+                if slack != "none":
+                    netlist_slacks[side][port] = float(slack)
+            allowance = LIBERTY_TOLERANCE_PS + allowances.get((LIBERTY_MODE, corner), 0.0)
             for side in ("max", "min"):
                 for group in PORT_GROUPS:
-                    ports = sorted(port for port in signoff_slacks[side] if port.startswith(group))
+                    ports = sorted(port for port in netlist_slacks[side] if port.startswith(group))
                     name = f"liberty {corner} {'setup' if side == 'max' else 'hold'} {group}*"
                     if not ports:
-                        verdict(name, False, "the sign-off lists no port of the group")
+                        verdict(name, False, "the netlist session times no port of the group")
                         continue
                     gaps = []
                     bad = []
@@ -392,16 +421,21 @@ def main():
                         if port not in view_slacks[side]:
                             bad.append(f"{port} has no arc")
                             continue
-                        gap = view_slacks[side][port] - signoff_slacks[side][port]
-                        if abs(gap) > LIBERTY_TOLERANCE_PS:
-                            bad.append(f"{port} {view_slacks[side][port]:.1f} ps against {signoff_slacks[side][port]:.1f}")
+                        view = view_slacks[side][port]
+                        gap = view - netlist_slacks[side][port]
+                        if abs(gap) > allowance:
+                            bad.append(f"{port} {view:.1f} ps against {netlist_slacks[side][port]:.1f} in the netlist")
+                        if port in signoff_slacks[side] and view - signoff_slacks[side][port] > LIBERTY_TOLERANCE_PS:
+                            bad.append(f"{port} {view:.1f} ps against {signoff_slacks[side][port]:.1f} at sign-off")
                         gaps.append((gap, port))
+                    missing = sorted(port for port in signoff_slacks[side] if port.startswith(group) and port not in netlist_slacks[side])
+                    bad += [f"{port} untimed in the netlist" for port in missing]
                     summary = f"{len(ports)} ports"
                     if gaps:
                         low, high = min(gaps), max(gaps)
-                        summary += f", view less sign-off {low[0]:+.1f} ps ({low[1]}) to {high[0]:+.1f} ps ({high[1]})"
-                    verdict(name, not bad, f"{summary}; allowed {LIBERTY_TOLERANCE_PS:g} ps either way"
-                            + (f"; off: {'; '.join(bad[:4])}" if bad else ""))
+                        summary += f", view less netlist {low[0]:+.1f} ps ({low[1]}) to {high[0]:+.1f} ps ({high[1]})"
+                    verdict(name, not bad, f"{summary}; allowed {allowance:.1f} ps either way, and no more than "
+                            f"{LIBERTY_TOLERANCE_PS:g} ps above the sign-off" + (f"; off: {'; '.join(bad[:4])}" if bad else ""))
 
     if lef_job is not None:
         text, error = lef_job.result()

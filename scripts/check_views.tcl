@@ -155,6 +155,33 @@ if {$part eq "sdc"} {
     report_checks -path_delay min -format end -group_path_count 1
     report_clock_min_period
 
+    # Worst slack of each data port over all its paths, for the Liberty part
+    if {[info exists ::env(CHECK_PORT_SLACKS)]} {
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+        foreach side {max min} {
+            foreach port [concat [all_inputs] [all_outputs]] {
+                set name [get_full_name $port]
+                if {$name in $clock_ports} {
+                    continue
+                }
+                set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+                set worst none
+                foreach end [sta::find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                    set slack [get_property $end slack]
+                    if {$worst eq "none" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                puts "port_slack $side $name $worst"
+            }
+        }
+    }
+
     # Early and late clock arrival at the sign-off's reference pins and at the shipped ones
     foreach pin $::env(CHECK_REFERENCE_PINS) {
         with_output_to_variable text [list report_arrival [get_pins $pin]]

@@ -2,10 +2,12 @@
 # The views check on planted faults: each must fail, for the planted reason, and the views that were
 # left good must pass.
 # tests/cases/views_faults/run.sh WORK_DIR, with VIEWS_DIR, VIEWS_FROM, VIEWS_SIGNOFF, VIEWS_KIT,
-# PNR_EXE, STA and VIEWS_JOBS set as flow/views.mk sets them
+# VIEWS_GRADE, VIEWS_TIMING_HOOK, PNR_EXE, STA and VIEWS_JOBS set as flow/views.mk sets them
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 work=${1:?work folder}
+grade=${VIEWS_GRADE:-}
+func=func${grade:+_$grade}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -21,7 +23,7 @@ faulty_views() {
 
 check() {
     local views=$1 log=$2 parts=$3
-    python3 scripts/check_views.py --views "$views" --layout "$VIEWS_FROM" --signoff "$VIEWS_SIGNOFF" --kit "$VIEWS_KIT" \
+    python3 scripts/check_views.py --views "$views" --grade "$grade" --layout "$VIEWS_FROM" --signoff "$VIEWS_SIGNOFF" --kit "$VIEWS_KIT" \
         --layout-tool "$PNR_EXE" --timer "$STA" --jobs "$VIEWS_JOBS" --work "$views/check" --only "$parts" > "$log" 2>&1
 }
 
@@ -38,8 +40,8 @@ expect() {
 
 # The fast Liberty view written with the slow and fast corners loaded in one session
 views=$(faulty_views two_corners)
-rm "$views/csi_top_func_FF.lib"
-env VIEWS_KIT="$VIEWS_KIT" VIEWS_DB="$VIEWS_FROM/6_final.odb" VIEWS_DIR="$VIEWS_DIR" FAULT_DIR="$views" \
+rm "$views/csi_top_${func}_FF.lib"
+env VIEWS_KIT="$VIEWS_KIT" VIEWS_DB="$VIEWS_FROM/6_final.odb" VIEWS_DIR="$VIEWS_DIR" VIEWS_MODE="$func" FAULT_DIR="$views" \
     "$PNR_EXE" -exit -no_init tests/cases/views_faults/two_corners.tcl > "$work/two_corners.log" 2>&1 || exit 2
 check "$views" "$work/two_corners.txt" liberty
 expect "fast view from a session with two corners" '^liberty FF .*FAIL' '^liberty (SS|TT) .*FAIL' "$work/two_corners.txt" $?
@@ -56,6 +58,6 @@ views=$(faulty_views ideal_clocks)
 rm "$views/csi_top_shift.sdc"
 grep -v '^set_propagated_clock' "$VIEWS_DIR/csi_top_shift.sdc" > "$views/csi_top_shift.sdc"
 check "$views" "$work/ideal_clocks.txt" sdc
-expect "shift constraints with ideal clocks" '^sdc shift .*FAIL' '^sdc func .*FAIL' "$work/ideal_clocks.txt" $?
+expect "shift constraints with ideal clocks" '^sdc shift .*FAIL' "^sdc $func .*FAIL" "$work/ideal_clocks.txt" $?
 
 exit $status
