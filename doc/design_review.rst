@@ -61,8 +61,9 @@ Findings
      - Handshake outputs from synchronously reset flops accept a transfer
        during reset.
      - high
-     - est_ready, rpt_valid and cfg_ack are ANDed with the reset
-       synchronizer outputs, which assert at once.
+     - est_ready and cfg_ack are ANDed with the reset synchronizer outputs,
+       and rpt_valid (from release 3.0) with a flop beside its pins that
+       rst_core_n clears asynchronously. Each gate closes at once.
      - reset runs: resets at several phases within a cycle during full-rate
        transfers, and with the clock stopped; assertion that valid and ready
        are never both high on an edge in reset

@@ -510,5 +510,22 @@ Hand-off views
 revision's routed database into build/REVISION/views. They are the GDS, the
 LEF abstract, the final netlist with and without physical cells, SPEF for SS,
 TT and FF, the SDC of the functional and shift modes, and functional Liberty
-views for SS, TT and FF. ``make check-views`` holds them to the layout and to
-the sign-off run of the same layout. None of them is kept in the repository.
+views for SS, TT and FF. ``make views REVISION=csi GRADE=fast`` adds the
+1.2 GHz grade's functional SDC (csi_top_func_fast.sdc) and Liberty views
+(csi_top_func_fast_SS.lib, _TT and _FF) to the same folder. Both grades share
+one layout, so the GDS, LEF, netlists, SPEF and shift-mode SDC serve both.
+None of the views is kept in the repository.
+
+``make check-views`` (with the same ``REVISION`` and ``GRADE``) holds them to
+the layout and to that grade's sign-off run of the same layout. The shipped
+SDC must give the sign-off's worst setup and hold in each mode and corner. Each
+port's slack through the Liberty view, with the shipped SDC's budgets, must be
+within 5 ps of the netlist's worst slack for that port, and never more than
+5 ps above the sign-off's figure where the sign-off gives one. We compare with
+the netlist because the sign-off lists each endpoint once, with its worst start
+point, so a port whose worst path ends where another start is worse has no
+figure there (est_valid into ready_q, which est_last limits). Each Liberty view
+is written in a session with one corner loaded, and gate inputs that carry the
+same signal are timed one by one, as at sign-off. ``make check-views-bad``
+shows the check failing on planted faults, among them a fast view written with
+both corners loaded.

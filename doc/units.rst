@@ -31,8 +31,9 @@ RTL conventions
   (rpt_port_open) have an asynchronous reset. No latches.
 * SRAMs, clock gates and synchronizers are used only through their wrappers
   (csi_sram_*, csi_clock_gate, csi_sync, csi_reset_sync).
-* Every unit is pipelined for 1.0 GHz at the slow corner with scan flops, clock
-  gates, 5% OCV and 30 ps of uncertainty. A 16 x 16 multiplier takes two or three
+* Every unit meets 833 ps (1.2 GHz) at the slow corner with scan flops, clock
+  gates, 5% OCV and 30 ps of uncertainty. The pipeline stages are those of
+  release 2.0, which was built for 1.0 GHz; no stage was added for 833 ps. A 16 x 16 multiplier takes two or three
   stages, a 40-bit add about one, and SRAM clock-to-data is about 240 ps.
 * No system task or tool-specific ``ifdef`` outside assertions.
 

@@ -104,9 +104,6 @@ Each change cites the path that called for it.
   and setup and missed hold are repaired once more. The sign-off had held a
   scan_out register 45.8 ps from the mean against the fast grade's 41.7 ps
   (``fail port_skew/func/SS/clk_core``, base4).
-* Each SRAM clock gate may sit under a partial blockage, which the gate
-  placement had treated as full (base b5 put two gates 35 and 38 um from
-  their SRAMs).
 
 A 10 ps setup margin in all repair (a6) passed timing on the flow's figures but
 added 2,500 cells, took the south band to 68.8% and left hold at -12.2 ps on
@@ -144,33 +141,58 @@ off``). Its SRAM gates sit 1.9 to 2.2 um from their clock pins but for the
 narrow coefficient set 0 and the projection buffer, 38.4 and 35.5 um away,
 because the gate placement counts the partial blockages as full. Letting the
 gates sit under them (b6) changed the placement and left rpt_ready 29.0 ps
-short on the global routes, so that change was taken back. The b5 clock tree
-has a mean latency of 441.4 ps at SS (2.0: 434.9 ps), a skew of 73.0 ps, and
-SRAM clock pins from 417.4 to 489.1 ps (``scripts/check_clock_tree.tcl``).
+short on the global routes, so that change was taken back (commit 77574da).
 
-Both grades on b5
------------------
+Release 2.0 against 3.0
+-----------------------
 
-Whole ``signoff run --record`` of b5 at both grades (commit 77574da's layout):
+Whole ``signoff run --record`` runs of b5 at both grades (the layout of commit
+77574da), against release 2.0's release run and its measurement at 833 ps
+above. The clock figures come from ``scripts/check_clock_tree.tcl`` on each
+final DEF, with that script's own extraction, and the coefficient read and the
+accumulate loops from ``scripts/timing_paths.tcl`` in func_fast mode at SS on
+the sign-off's extraction.
 
-========================= ============ ============= ==============
-figure                    2.0, 1.0 GHz b5, 1.0 GHz   b5, 1.2 GHz
-========================= ============ ============= ==============
-verdict                   PASS         PASS csi      PASS csi_fast
-setup at SS (ps)          +36.5        +174.1        +7.1
-hold, worst corner (ps)   +8.6         +3.1          +3.1
-power at the workload     69.91 mW     71.63 mW      85.42 mW
-(goal)                    (85)         (85)          (102)
-leakage (mW)              2.01         2.10          2.10
-IR drop                   0.62%        0.62%         0.74%
-cell area (um2)           12,342       12,403        12,403
-placed cells              84,952       84,615        84,615
-SLVT share                6.4%         15.7%         15.7%
-========================= ============ ============= ==============
+=============================== ======================= =======================
+figure                          2.0                     3.0 (b5)
+=============================== ======================= =======================
+verdict at 1.0 GHz              PASS csi                PASS csi
+verdict at 1.2 GHz              fails slack             PASS csi_fast
+setup at SS, 1,000 ps           +36.5 ps, TNS 0         +174.1 ps, TNS 0
+setup at SS, 833 ps             -130.5 ps, TNS -67.6 ns +7.1 ps, TNS 0
+failing endpoints at 833 ps     1,371 (register 1,224,  0
+                                input port 96, SRAM
+                                read 46, gate enable 4,
+                                output port 1)
+hold, worst corner (FF)         +8.6 ps                 +3.1 ps
+coefficient read at 833 ps,     48.9, 55.4, 111.2,      152.0, 142.0, 142.1,
+lanes 0 to 3                    100.7 ps                122.2 ps
+accumulate loop at 833 ps       -9.2, -29.7, -43.0,     +98.3, +127.0, +104.1,
+                                -17.1 ps                +99.4 ps
+regions (south, west, east,     65.1, 65.8, 60.2,       67.0, 59.6, 65.0,
+under projection)               63.7%                   52.8%
+SLVT share                      6.4%                    15.7%
+leakage                         2.01 mW                 2.10 mW
+clk_core mean latency, SS       461.8 ps                441.4 ps
+clk_core skew, SS               51.8 ps                 73.0 ps
+SRAM clock pins, SS             458.8 to 489.5 ps       417.4 to 489.1 ps
+power at 1.0 GHz (goal 85)      69.91 mW                71.63 mW
+power at 1.2 GHz (goal 102)     not measured            85.42 mW
+IR drop, 1.0 / 1.2 GHz          0.62% / --              0.62% / 0.74%
+cell area                       12,342 um2              12,403 um2
+placed cells                    84,952                  84,615
+=============================== ======================= =======================
 
-The record check is not applicable in a ``--record`` run. The reduced revision
-was cut from b5 by the same stage (0 cells added, resized or moved, 177 nets
-routed again, timing met before routing).
+2.0's power at 833 ps was not measured, since that layout does not meet the
+period. The tree's mean latency fell by 20 ps, but its skew grew by 21 ps,
+and the SRAM pins spread wider, from channel buffer bank 6 at 417.4 ps to
+bank 7 at 489.1 ps, each with its gate 1.9 um away. The narrow coefficient set
+0 and the projection buffer are clocked from gates 38.4 and 35.5 um away, at
+446.2 and 427.4 ps. The record check is not applicable in a ``--record`` run. The reduced
+revision was cut from b5 by the same stage (0 cells added, resized or moved,
+177 nets routed again, timing met before routing), and its whole ``--record``
+runs gave ``SIGNOFF PASS csi_reduced: 29 passed`` (setup +173.6 ps) and
+``SIGNOFF PASS csi_reduced_fast: 29 passed`` (setup +6.6 ps, 85.42 mW).
 
 Not done
 --------
