@@ -67,13 +67,40 @@ release 2.0, base   05da2f0    GDS, release       +36.5      0          +8.6    
                                sign-off: PASS
 release 2.0,        05da2f0    GDS, release       +36.5      0          +8.6    --       0     12,342
 reduced                        sign-off: PASS
+2.0 at 833 ps       see record sign-off of timing -130.5     -67.6      +8.6    --       --    12,342
+                               at 833 ps
+3.0 m833            see record GDS, flow at       -24.3      --         --      --       --    --
+                               833 ps, 2.0 RTL    (flow)
+3.0 a1              see record GDS, sign-off of   -8.6       --         +1.2    --       --    --
+                               timing
+3.0 a2              see record global route       -6.6       --         --      --       --    --
+                                                  (flow)
+3.0 a4              see record GDS, sign-off of   +13.4      0          +8.8    --       --    --
+                               timing
+3.0 a5              see record GDS, sign-off of   +15.4      0          +8.2    --       --    --
+                               timing
+3.0 a6              see record global route       +4.8       --         -12.2   --       --    --
+                                                  (flow)
+3.0 base4           see record GDS, whole         +9.0       0          +10.6   --       0     --
+                               sign-off: port
+                               skew at 833 ps
+3.0 b5              77574da    GDS, whole         +174.1 /   0          +3.1    143 GR   0     12,403
+                               sign-off: PASS at  +7.1
+                               both grades
+3.0 b5, reduced     77574da    revision, whole    +173.6 /   0          +3.1    --       0     12,403
+                               sign-off: PASS at  +6.6
+                               both grades
+3.0 b6              see record global route       -13.9      --         --      --       --    --
+                                                  (flow)
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
 GDS (worst over modes and corners for hold), and the flow's where it did not.
 For the 2.0 runs the overflow column gives the global router's final overflow
 in tracks ("GR"), which detailed routing cleared with no violation; run A's
-was not kept.
+was not kept. The 3.0 rows give WNS at 833 ps, and at 1.0 GHz and 1.2 GHz
+where two figures stand.
+
 The records:
 
 * ``first_synthesis.rst``: the lane count from the first synthesis

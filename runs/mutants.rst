@@ -72,3 +72,12 @@ units with random delays and checks the array and send contexts and
 ``coef_set`` against a model in every cycle. Each was seen to fail with its
 mutant applied by hand. Both survivors stand in signoff/pending with this
 reason.
+
+Release 3.0
+-----------
+
+The 3.0 RTL (commit 4025ed2) changed csi_top, the capture and the report
+sequencer, but the draw holds the same four survivors, 0, 2, 4 and 99. The
+sign-off runs of layout b5 caught 27 of 30 in the general draw and 19 of 20 in
+the control draw, with coverage at 98.6% of lines and 97.8% of branches, the
+same at both grades.
