@@ -319,8 +319,8 @@ port within 4.2 ps of the sign-off at every corner. In the same views the
 clock tree appears as min and max clock tree paths. For clk_core at SS with
 20 ps slew on the clock pin, they are 305 to 317 ps and 363 to 380 ps.
 
-The port slack and the Liberty arcs of the release 3.0 layouts at 833 ps, for
-both revisions, follow in the run record of release 3.0.
+The port slack and the Liberty arcs of the release 3.0 layouts, for both
+revisions and both grades, are in the run record of release 3.0.
 
 Scan and test mode
 ------------------
@@ -421,9 +421,10 @@ VSS   0.56%      3.93       256x32 SRAM of coefficient set 1, 2.44% (17.1 mV)
 ===== ========== ========== ================================= ===============
 
 Release 1.1 drew 114.0 mW, and its drop was 1.02% on VDD and 0.82% on VSS.
-At 1.2 GHz the block draws more power, with the higher SRAM powers of that
-grade, so its drop will be larger. That figure follows in the run record of
-release 3.0.
+Release 3.0's layout gives the same drop at 1.0 GHz (71.6 mW). At 1.2 GHz it
+draws 85.4 mW with that grade's SRAM powers, and the release run's csi_fast
+sign-off solved 0.74% (5.15 mV) on VDD and 0.67% (4.67 mV) on VSS, at the same
+SRAM, which leaves the chip 2.26% and 2.33%.
 
 The chip's share covers its whole drop from the bumps to the block's M9
 straps. That includes the drop along the chip's own M9 between bumps, which the

@@ -92,6 +92,12 @@ reduced                        sign-off: PASS
                                both grades
 3.0 b6              see record global route       -13.9      --         --      --       --    --
                                                   (flow)
+release 3.0, base   9fd10de    GDS, release       +174.1 /   0          +3.1    143 GR   0     12,403
+                               sign-off: PASS at  +7.1
+                               both grades
+release 3.0,        9fd10de    revision, release  +173.6 /   0          +3.1    --       0     12,403
+reduced                        sign-off: PASS at  +6.6
+                               both grades
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -117,4 +123,5 @@ The records:
 * ``power_2_0.rst``: release 2.0's power recovery, runs A to C
 * ``release_2_0.rst``: release 2.0 of both revisions
 * ``speed_grade_3_0.rst``: release 3.0's 1.2 GHz grade, the measurement of 2.0 at 833 ps and the trials
+* ``release_3_0.rst``: release 3.0 of both revisions at both grades
 * ``signoff.csv``: the sign-off command's record of each level

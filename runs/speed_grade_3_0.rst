@@ -133,6 +133,18 @@ b6        b5 with SRAM gates allowed under -13.9 flow    --        none
           the partial blockages
 ========= ================================ ============= ========= ===================
 
+b5's flow reports give the state before routing. The placement report at
+833 ps with ideal clocks met every register path and missed only rpt_ready
+into the report sequencer's frame state (-5.2 ps), whose budget counts from
+the mean arrival after the tree. After global routing and its repair, setup was
++6.7 ps and hold +2.4 ps on the flow's figures. The global router ended with
+143 tracks of overflow on 138 gcell edges, in the lane band around x = 140 to
+160 um and y = 20 to 40 um, where release 2.0 had its 90, and detailed routing
+cleared them with no violation. The final picture (doc/layout_base.png) has the
+lanes along the south band and the capture in the west column as in release
+2.0. In the east end the report sequencer now sits against the rpt pins, with
+the quantizer, delay selection and coefficient buffer around it.
+
 b5 is the candidate layout (flow of commit 77574da, which rebuilds base4's
 placement and tree and b5's routes). Its fast-grade sign-off of slack and clocks
 passed (``PASS slack 39 of 39``, ``PASS clocks 16 of 16``). It moved one port
@@ -190,17 +202,15 @@ bank 7 at 489.1 ps, each with its gate 1.9 um away. The narrow coefficient set
 0 and the projection buffer are clocked from gates 38.4 and 35.5 um away, at
 446.2 and 427.4 ps. The record check is not applicable in a ``--record`` run. The reduced
 revision was cut from b5 by the same stage (0 cells added, resized or moved,
-177 nets routed again, timing met before routing), and its whole ``--record``
+216 nets routed again by the sign-off's count, timing met before routing), and its whole ``--record``
 runs gave ``SIGNOFF PASS csi_reduced: 29 passed`` (setup +173.6 ps) and
 ``SIGNOFF PASS csi_reduced_fast: 29 passed`` (setup +6.6 ps, 85.42 mW).
 
-Not done
---------
+Release
+-------
 
-The reduced revision cut from b5 passed whole ``--record`` runs at both grades
-(``SIGNOFF PASS csi_reduced: 29 passed``, setup +173.6 ps; ``SIGNOFF PASS
-csi_reduced_fast: 29 passed``, setup +6.6 ps, 85.42 mW). Still open: the fast grade's
-hand-off views are not finished, and release 3.0 has not been run. The rpt_ready
-paths into the report head are the class that limits 833 ps: their margin moved
-between +6 and -29 ps on the global routes from trial to trial, with the head
-registers' clock arrival against the mean.
+The release run from commit 9fd10de rebuilt b5 and its reduced revision to the
+same DEFs and signed off all four configurations (runs/release_3_0.rst). The
+rpt_ready paths into the report head remain the class that limits 833 ps:
+their margin moved between +6 and -29 ps on the global routes from trial to
+trial, with the head registers' clock arrival against the mean.
