@@ -151,5 +151,6 @@ cfg_* output late       779 to 800   533 to 547   396 to 405
 
 Nothing was skipped or waived. Power and IR drop rest on the SRAMs'
 typical-only views and the specification's SRAM powers, and are estimates.
-Commits after 9fd10de change only documents, records and the two pictures,
-which this run drew.
+Commits after 9fd10de change only documents, records, the two pictures,
+which this run drew, and the two table scripts named above, which take no part
+in the build.
