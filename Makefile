@@ -65,7 +65,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 LAYOUT_SETTINGS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl \
     flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl flow/netlist_query.tcl flow/scan_stitch.tcl \
     flow/scan_enable_tree.tcl flow/scan_enable_rebuild.tcl flow/sram_clock_gates.tcl flow/global_place_report.tcl flow/place_repair.tcl \
-    flow/place_report.tcl
+    flow/place_report.tcl flow/spare_cells.tcl scripts/spare_groups.tcl scripts/logic_regions.tcl
 
 $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc $(LAYOUT_SETTINGS)
 	mkdir -p $(RESULTS)
@@ -117,6 +117,19 @@ check-floorplan:
 check-floorplan-bad:
 	OPENROAD=$(OPENROAD) scripts/check_floorplan_bad.sh $(PLACED_DEF) $(BUILD)/check_floorplan_bad
 
+# Spare cell fabric on the placed design, or on another layout given as SPARE_DEF, and the same
+# check on a copy with planted faults, which must fail
+SPARE_DEF ?= $(PLACED_DEF)
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	DEF_FILE=$(SPARE_DEF) $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(basename $(SPARE_DEF))_spares.txt 2>&1 || true
+	grep -E '^(ok|FAIL|     |spare check)' $(basename $(SPARE_DEF))_spares.txt
+	grep -q '^spare check: PASS' $(basename $(SPARE_DEF))_spares.txt
+
+check-spares-bad:
+	OPENROAD=$(OPENROAD) tests/cases/spare_faults/run.sh $(PLACED_DEF) $(BUILD)/spare_faults
+
 # Equivalence of the placed netlist with the RTL
 equivalence:
 	$(EQUIVALENCE) $(RTL_LIST) $(SYNTH_NETLIST) $(RESULTS)/3_place.v $(BUILD)/synth/stages $(BUILD)/equivalence
@@ -141,9 +154,9 @@ pictures:
 # target fails at the end if any part failed. SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset
+BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset check-spares-final
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
-    check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced
+    check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced check-spares-reduced
 SIGNOFF_PARTS  = gds pictures signoff-base signoff-base-fast $(BASE_CHECKS) views-base check-views-base \
     views-base-fast check-views-base-fast reduced picture-reduced signoff-reduced signoff-reduced-fast \
     $(REDUCED_CHECKS) views-reduced check-views-reduced views-reduced-fast check-views-reduced-fast \
@@ -265,7 +278,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_V   = $(RESULTS)/6_final.v
 
-.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-util check-util-bad check-clock-tree
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-util check-util-bad check-clock-tree check-spares-final
 
 check-scan:
 	$(GATE_SIM_ENV) tools/scan_shift_sim.sh $(FINAL_ODB) $(BUILD)/scan_shift
@@ -291,6 +304,9 @@ check-util-bad:
 check-clock-tree:
 	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
 
+check-spares-final:
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(FINAL_DEF)
+
 # Reduced revision, hand-off views, and the revision's own checks against the base
 include flow/reduced.mk
 include flow/views.mk
@@ -300,7 +316,7 @@ REDUCED_V   = $(REDUCED_RESULTS)/6_final.v
 REDUCED_ODB = $(REDUCED_RESULTS)/6_final.odb
 
 .PHONY: check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
-    check-scan-reduced check-reset-reduced check-util-reduced check-clock-tree-reduced picture-reduced
+    check-scan-reduced check-reset-reduced check-util-reduced check-clock-tree-reduced check-spares-reduced picture-reduced
 
 check-revision:
 	mkdir -p $(REDUCED)/reports
@@ -329,6 +345,9 @@ check-util-reduced:
 
 check-clock-tree-reduced:
 	LAYOUT=$(REDUCED_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
+
+check-spares-reduced:
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(REDUCED_DEF)
 
 picture-reduced:
 	$(PYTHON_EXE) scripts/layout_picture.py $(REDUCED_DEF) doc/layout_reduced.png --revision reduced

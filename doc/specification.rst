@@ -637,6 +637,61 @@ tree and hold repair at 833 ps is budgeted before the RTL of 3.0 is frozen,
 and where the lane band is short of area we pipeline rather than upsize. The
 reduced outline's utilization is still reported against its 56%.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 3.1 the layout carries groups of spare cells, so that a later
+change can be made in the metal layers alone. A group is one row of cells,
+5.454 um long (1.473 um2), with tie cells of its own:
+
+============ ===== ====================================================
+cell         count inputs at rest
+============ ===== ====================================================
+INVx2        2     tied high
+BUFx4        1     tied high
+NAND2x1      2     tied high
+AOI22x1      1     tied high
+NOR2x1       2     tied low
+OAI22x1      1     tied low
+XOR2x2       1     tied low
+SDFHx1       1     D, SI and SE tied low, clock on clk_core
+TIEHIx1      1
+TIELOx1      1
+============ ===== ====================================================
+
+The mix comes from ECO 1 and from the design's own gates. ECO 1 needed 18
+flops, 17 gates and 7 inverters, and repair added 19 buffers. Its gates were
+wide ORs and ANDs (OR5, OR4, OR3, AND5) and three kinds of AND-OR (AO21, AO221,
+OAI21). Broken into spare types, the wide gates take about 37 NAND2 and NOR2
+and the AND-OR gates about 6 AOI22 or OAI22 with inverters. That is two
+two-input gates of each kind and one AOI22 and one OAI22 per flop. The design
+has about one inverter per flop and one XOR or XNOR per seven flops, and ECO 1
+had none, so a group has two inverters and one XOR2, which a counter or a
+compare needs. The buffer and the inverter pair serve as repeaters on long new
+nets, since timing after a metal-only change can be repaired only with spare
+cells and wires. Each cell has the drive that the design uses most for its
+kind (XOR2x2 is also narrower than XOR2x1 in this library), and all are RVT
+like the design's flops.
+
+Groups stand on a grid over the four logic regions whose cells are at most
+20 um on a side, one group at each cell's centre, so every logic cell has a
+group within 14.1 um. Where a grid cell overlaps the register block (u_regs
+and u_cfg_bridge), the report sequencer, the estimate or report port logic,
+or the lane band (u_mac_array), it holds two groups at its quarter points.
+Each unit's extent is the box of the middle 90% of its cells after global
+placement. The base then has 102 groups (63 in the south band, 20 in the west
+column, 13 in the east column and 6 under the projection buffer), 150.2 um2,
+or 1.20% of the cell area, and the fullest region rises from 67.0% to 67.1%.
+
+The spares are created after global placement, once the scan chains and the
+scan enable tree stand, and before legalizing and the clock tree. Gates are
+dont_touch, with inputs tied and outputs open. A flop's clock pin on a constant
+would be an unclocked register to the timer, so each spare flop is clocked
+from clk_core ahead of the tree, which balances it like any register. It has
+no dont_touch, which would stop the tree builder, and it is in no chain. The
+spare check (``make check-spares``) holds the placed and final layouts to these
+rules.
+
 Revision history
 ----------------
 

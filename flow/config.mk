@@ -83,6 +83,10 @@ export POST_GLOBAL_PLACE_TCL         = flow/global_place_report.tcl
 export CSI_SCAN_CHAINS_CORE          = 16
 export CSI_SCAN_CHAINS_CFG           = 1
 
+# Spare cell groups on a grid of cells no wider or taller than this, in um, over the logic regions
+# (flow/spare_cells.tcl): every logic cell then has a group within 14.1 um
+export CSI_SPARE_PITCH = 20
+
 # Placement repair: the stock step fixes slew and load, the hook repairs setup, and detailed
 # placement legalizes after it.
 export POST_RESIZE_TCL       = flow/place_repair.tcl

@@ -8,6 +8,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 source flow/scan_enable_rebuild.tcl
 
+# Spare cells go in after the chains and the scan enable tree, which leave them out, and before
+# legalizing and the clock tree
+source flow/spare_cells.tcl
+
 # Global placement leaves cells over the SRAM pin edges, where no row is, and legalizing moves them
 # up to 90 um down into the band. We legalize before repair, so that it times the places that stay.
 detailed_placement

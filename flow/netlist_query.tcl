@@ -80,3 +80,16 @@ proc synchronizer_first_stage {inst} {
     }
     expr {[clock_port [$source findITerm CLK]] ne [clock_port [$inst findITerm CLK]]}
 }
+
+# A spare flop: data, scan input and scan enable driven by tie cells, output without a load. Once
+# a change uses it, it is a register like any other and belongs in a chain.
+proc spare_flop {inst} {
+    foreach pin {D SI SE} {
+        set driver [driver_of [[$inst findITerm $pin] getNet]]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    set net [[$inst findITerm QN] getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1}
+}

@@ -2,7 +2,8 @@
 # Each SRAM's clock comes through a clock gate of its own. The pin-edge channels hold no rows, so
 # the gate goes on the free row position nearest to the macro's clock pin and is fixed there
 # before global placement, which then draws its enable logic towards it. The gated net is a
-# clock net from the gate to the pin.
+# clock net from the gate to the pin. A partial blockage over the band is no bar to a gate, as long
+# as the fixed cells under it stay within its density.
 set block [ord::get_db_block]
 
 proc site_free {block inst x y} {
@@ -18,7 +19,21 @@ proc site_free {block inst x y} {
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
-            return 0
+            if {[$blockage getMaxDensity] <= 0 || [$blockage getMaxDensity] >= 100} {
+                return 0
+            }
+            # A partial blockage takes fixed cells up to its own density
+            set used [expr {double([$master getWidth]) * [$master getHeight]}]
+            foreach other $::csi_fixed_insts {
+                set other_box [$other getBBox]
+                if {[$other_box xMin] >= [$box xMin] && [$other_box xMax] <= [$box xMax] &&
+                    [$other_box yMin] >= [$box yMin] && [$other_box yMax] <= [$box yMax]} {
+                    set used [expr {$used + double([$other_box getDX]) * [$other_box getDY]}]
+                }
+            }
+            if {$used > [$blockage getMaxDensity] / 100.0 * [$box getDX] * [$box getDY]} {
+                return 0
+            }
         }
     }
     return 1

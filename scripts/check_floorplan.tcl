@@ -495,6 +495,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
 }
 set unchained {}
+set spare_flops 0
 set plain_flops {}
 set enable_faults {}
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -517,7 +518,9 @@ proc reaches {net target} {
 
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [spare_flop $inst]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         if {![dict exists $chained [$inst getName]]} {
             lappend unchained [$inst getName]
         }
@@ -535,7 +538,7 @@ foreach inst $cells {
 verdict scan_chains [expr {![llength $chain_faults] && ![llength $unchained] && ![llength $plain_flops]}] \
     [expr {[llength $chain_faults] + [llength $unchained] + [llength $plain_flops] ?
            [some [concat $chain_faults [lmap name $unchained {expr {"$name in no chain"}}] [lmap name $plain_flops {expr {"$name has no scan"}}]]] :
-           "$chain_count chains of $lengths flops, one clock each, none ending on a synchronizer stage"}]
+           "$chain_count chains of $lengths flops, one clock each, none ending on a synchronizer stage; $spare_flops spare flops outside them"}]
 verdict scan_enable [expr {![llength $enable_faults]}] \
     [expr {[llength $enable_faults] ? [some $enable_faults] : "every SE pin, clock gates too, on scan_en through buffers"}]
 

@@ -30,6 +30,10 @@ step "floorplan and scan targets"
 make check-floorplan || failed+=(check-floorplan)
 make check-floorplan-bad || failed+=(check-floorplan-bad)
 
+step "spare cell fabric"
+make check-spares || failed+=(check-spares)
+make check-spares-bad || failed+=(check-spares-bad)
+
 step "equivalence of the placed netlist with the RTL"
 make equivalence || failed+=(equivalence)
 

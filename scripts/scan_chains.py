@@ -300,6 +300,17 @@ class Netlist:
         pins = self.lef_pins.get(self.instances[instance][0], {})
         return "SI" in pins and "SE" in pins
 
+    # A spare flop: data, scan input and scan enable from tie cells, output without a load. A
+    # change that uses it makes it a register like any other, which belongs in a chain.
+    def is_spare(self, instance):
+        for pin in ("D", "SI", "SE"):
+            net = self.net_of(instance, pin)
+            driver = None if net is None else self.driver(net)
+            if driver is None or driver[0] == "port" or not self.instances[driver[0]][0].startswith("TIE"):
+                return False
+        output = self.net_of(instance, "QN")
+        return output is None or not self.sinks.get(output)
+
     # The driving port of a net through buffers and inverters, and clock gates where asked
     def source_port(self, net, through_gates=False):
         inversions = 0
@@ -414,8 +425,9 @@ def main():
         lefs = arguments.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")))
         netlist = Netlist(arguments.netlist, read_lef_pins(lefs))
         clocks = parse_clocks(arguments.clock or ["clk_core:0-15", "clk_cfg:16"], arguments.chains)
-        scan_flops = sorted(name for name in netlist.instances if netlist.is_scan_flop(name))
-        print(f"netlist {arguments.netlist}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+        scan_flops = sorted(name for name in netlist.instances if netlist.is_scan_flop(name) and not netlist.is_spare(name))
+        spares = sum(1 for name in netlist.instances if netlist.is_scan_flop(name) and netlist.is_spare(name))
+        print(f"netlist {arguments.netlist}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, {spares} spare flops")
 
         # Chains
         table = []
