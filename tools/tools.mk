@@ -33,3 +33,7 @@ ECO_UPDATE_HOOK = tools/eco_update.tcl
 
 # Hand-off Liberty views: laypnr's own timing settings, sourced before the model is written
 VIEWS_TIMING_HOOK = tools/views_timing.tcl
+
+# Metal-only ECO: a cone mapped onto the spare cells' types by synthesis restricted to a Liberty
+# file of those cells alone: $(ECO_MAP) --lib SPARES.lib --top MODULE -o OUT.v CONE.sv
+ECO_MAP = $(GATESYN) --same-polarity
