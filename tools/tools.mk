@@ -37,3 +37,7 @@ VIEWS_TIMING_HOOK = tools/views_timing.tcl
 # Metal-only ECO: a cone mapped onto the spare cells' types by synthesis restricted to a Liberty
 # file of those cells alone: $(ECO_MAP) --lib SPARES.lib --top MODULE -o OUT.v CONE.sv
 ECO_MAP = $(GATESYN) --same-polarity
+
+# Metal-only ECO: laypnr's wiring check (opens, dead ends, rings), sourced by the routing stage's
+# sessions
+ECO_ROUTE_WIRING_HOOK = tools/eco_route_wiring.tcl
