@@ -98,6 +98,12 @@ release 3.0, base   9fd10de    GDS, release       +174.1 /   0          +3.1    
 release 3.0,        9fd10de    revision, release  +173.6 /   0          +3.1    --       0     12,403
 reduced                        sign-off: PASS at  +6.6
                                both grades
+3.1 base, spares    see record GDS, whole         +170.3 /   0          +5.9    213 GR   0     12,563
+                               sign-off: PASS at  +3.3
+                               both grades
+3.1 reduced         see record revision, whole    +171.5 /   0          +5.9    --       0     12,563
+                               sign-off: PASS at  +4.5
+                               both grades
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -124,4 +130,5 @@ The records:
 * ``release_2_0.rst``: release 2.0 of both revisions
 * ``speed_grade_3_0.rst``: release 3.0's 1.2 GHz grade, the measurement of 2.0 at 833 ps and the trials
 * ``release_3_0.rst``: release 3.0 of both revisions at both grades
+* ``spares_3_1.rst``: release 3.1's base and reduced revision with the spare cell fabric
 * ``signoff.csv``: the sign-off command's record of each level

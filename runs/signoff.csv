@@ -1,65 +1,65 @@
 name,figure,value
 csi,bench_lanes,4
 csi,bench_report_latency_cycles,14238
-csi,cell_area_um2,12403.1
+csi,cell_area_um2,12562.6
 csi,core_area_um2,40679.1
 csi,die_area_um2,44327.3
 csi,excepted_endpoints,28310
 csi,exceptions,14
-csi,hold_slack_ns,0.003125
+csi,hold_slack_ns,0.005883
 csi,max_delays_ns,15
 csi,period_ns,1
-csi,power_mw,71.6309
+csi,power_mw,70.4655
 csi,report_latency_at_8_lanes,7119
-csi,setup_slack_ns,0.174113
+csi,setup_slack_ns,0.170293
 csi,synth_cells,62712
 csi,timed_endpoints,73989
-csi,wire_length_um,669639
+csi,wire_length_um,703096
 csi_fast,bench_lanes,4
 csi_fast,bench_report_latency_cycles,14238
-csi_fast,cell_area_um2,12403.1
+csi_fast,cell_area_um2,12562.6
 csi_fast,core_area_um2,40679.1
 csi_fast,die_area_um2,44327.3
 csi_fast,excepted_endpoints,28310
 csi_fast,exceptions,14
-csi_fast,hold_slack_ns,0.003125
+csi_fast,hold_slack_ns,0.005883
 csi_fast,max_delays_ns,14.833
 csi_fast,period_ns,0.833
-csi_fast,power_mw,85.421
+csi_fast,power_mw,84.0347
 csi_fast,report_latency_at_8_lanes,7119
-csi_fast,setup_slack_ns,0.007113
+csi_fast,setup_slack_ns,0.003293
 csi_fast,synth_cells,62712
 csi_fast,timed_endpoints,73989
-csi_fast,wire_length_um,669639
+csi_fast,wire_length_um,703096
 csi_reduced,bench_lanes,4
 csi_reduced,bench_report_latency_cycles,14238
-csi_reduced,cell_area_um2,12403.1
+csi_reduced,cell_area_um2,12562.6
 csi_reduced,core_area_um2,40679.1
 csi_reduced,die_area_um2,41667.7
 csi_reduced,excepted_endpoints,28310
 csi_reduced,exceptions,14
-csi_reduced,hold_slack_ns,0.003125
+csi_reduced,hold_slack_ns,0.005882
 csi_reduced,max_delays_ns,15
 csi_reduced,period_ns,1
-csi_reduced,power_mw,71.6319
+csi_reduced,power_mw,70.4654
 csi_reduced,report_latency_at_8_lanes,7119
-csi_reduced,setup_slack_ns,0.173578
+csi_reduced,setup_slack_ns,0.171464
 csi_reduced,synth_cells,62712
 csi_reduced,timed_endpoints,73989
-csi_reduced,wire_length_um,668708
+csi_reduced,wire_length_um,702094
 csi_reduced_fast,bench_lanes,4
 csi_reduced_fast,bench_report_latency_cycles,14238
-csi_reduced_fast,cell_area_um2,12403.1
+csi_reduced_fast,cell_area_um2,12562.6
 csi_reduced_fast,core_area_um2,40679.1
 csi_reduced_fast,die_area_um2,41667.7
 csi_reduced_fast,excepted_endpoints,28310
 csi_reduced_fast,exceptions,14
-csi_reduced_fast,hold_slack_ns,0.003125
+csi_reduced_fast,hold_slack_ns,0.005882
 csi_reduced_fast,max_delays_ns,14.833
 csi_reduced_fast,period_ns,0.833
-csi_reduced_fast,power_mw,85.4221
+csi_reduced_fast,power_mw,84.0346
 csi_reduced_fast,report_latency_at_8_lanes,7119
-csi_reduced_fast,setup_slack_ns,0.006578
+csi_reduced_fast,setup_slack_ns,0.004464
 csi_reduced_fast,synth_cells,62712
 csi_reduced_fast,timed_endpoints,73989
-csi_reduced_fast,wire_length_um,668708
+csi_reduced_fast,wire_length_um,702094

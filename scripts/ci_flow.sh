@@ -37,16 +37,23 @@ make check-spares-bad || failed+=(check-spares-bad)
 step "equivalence of the placed netlist with the RTL"
 make equivalence || failed+=(equivalence)
 
-step "early sign-off on the placed design, at both speed grades"
-make early || failed+=(early)
-signoff run signoff/csi_fast.toml --early "$build/results/3_place.def" --out "$build/signoff_early_fast" -j "$NUM_CORES" \
-    || failed+=(early-fast)
-
-step "early sign-off of the reduced revision on the synthesized netlist, at both speed grades"
-# CI does not place the revision: its level is held to its constraints on the netlist before scan
-for config in csi_reduced csi_reduced_fast; do
-    signoff run signoff/$config.toml --early "$build/synth/csi_top.v" --out "$build/signoff_early_$config" -j "$NUM_CORES" \
-        || failed+=(early-$config)
+step "early sign-off: the placed base and the reduced revision's synthesized netlist, at both speed grades, side by side"
+# CI does not place the revision: its level is held to its constraints on the netlist before scan.
+# The four runs are independent and light, so they share the cores.
+early_threads=$(( NUM_CORES / 4 > 0 ? NUM_CORES / 4 : 1 ))
+declare -A early_pids
+for config in csi csi_fast csi_reduced csi_reduced_fast; do
+    case $config in
+        csi_reduced*) layout="$build/synth/csi_top.v" ;;
+        *) layout="$build/results/3_place.def" ;;
+    esac
+    signoff run signoff/$config.toml --early "$layout" --out "$build/signoff_early_$config" -j "$early_threads" \
+        > "$build/signoff_early_$config.log" 2>&1 &
+    early_pids[$config]=$!
+done
+for config in csi csi_fast csi_reduced csi_reduced_fast; do
+    wait "${early_pids[$config]}" || failed+=(early-$config)
+    grep -E '^(PASS|FAIL|SIGNOFF)' "$build/signoff_early_$config.log" | sed "s/^/$config: /"
 done
 
 step "layout picture"

@@ -31,8 +31,8 @@ reason = "the reduced revision is an ECO on the base's routed database: the nort
 figure = "die_area_um2"
 max = 41667.67
 
-# A quarter of the base's standard cells may move. The 3.0 base (layout b5) holds 84,615 of them (the
-# placed_cells figure, which leaves out fill, decap and taps), and 84,615 / 4 = 21,153.
+# A quarter of the base's standard cells may move. The 3.1 base holds 87,284 of them (the
+# placed_cells figure, which leaves out fill, decap and taps), and 87,284 / 4 = 21,821.
 [[goal]]
 figure = "cells_moved"
-max = 21153
+max = 21821
