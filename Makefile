@@ -157,16 +157,20 @@ SIGNOFF_FLAGS ?=
 BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset check-spares-final
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
     check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced check-spares-reduced
+ECO2_CHECKS    = equivalence clock-tree scan reset
+ECO2_PARTS     = eco2-source eco2-on-release eco2-base eco2-reduced signoff-eco2 signoff-eco2-fast \
+    signoff-reduced-eco2 signoff-reduced-eco2-fast $(foreach check,$(ECO2_CHECKS),eco2-base-$(check) eco2-reduced-$(check)) \
+    eco2-base-equivalence-bad eco2-revision bench-assertions-eco2
 SIGNOFF_PARTS  = gds pictures signoff-base signoff-base-fast $(BASE_CHECKS) views-base check-views-base \
     views-base-fast check-views-base-fast reduced picture-reduced signoff-reduced signoff-reduced-fast \
     $(REDUCED_CHECKS) views-reduced check-views-reduced views-reduced-fast check-views-reduced-fast \
-    bench-assertions bench-assertions-bad
+    $(ECO2_PARTS) bench-assertions bench-assertions-bad
 
 .PHONY: signoff signoff-base signoff-base-fast signoff-reduced signoff-reduced-fast views-base views-reduced check-views-base check-views-reduced \
     views-base-fast views-reduced-fast check-views-base-fast check-views-reduced-fast
 
 signoff:
-	rm -rf $(BUILD) $(REDUCED) build/signoff/csi build/signoff/csi_reduced build/signoff/csi_fast build/signoff/csi_reduced_fast
+	rm -rf $(BUILD) $(REDUCED) build/eco/eco2 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config))
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "== $$part ($$(date +%H:%M:%S))"; \
@@ -174,6 +178,8 @@ signoff:
 	done; \
 	echo "== make signoff: $$(echo $(SIGNOFF_PARTS) | wc -w) parts, failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+SIGNOFF_CONFIGS = csi csi_fast csi_reduced csi_reduced_fast csi_eco2 csi_eco2_fast csi_reduced_eco2 csi_reduced_eco2_fast
 
 signoff-base:
 	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -186,6 +192,48 @@ signoff-reduced:
 
 signoff-reduced-fast:
 	signoff run signoff/csi_reduced_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# ECO 2, STATUS busy, a metal-only change on both revisions' final databases (eco/metal.mk)
+ECO2 = ECO_PATCH=eco/eco2.patch
+
+.PHONY: eco2-source eco2-on-release eco2-base eco2-reduced eco2-revision signoff-eco2 signoff-eco2-fast \
+    signoff-reduced-eco2 signoff-reduced-eco2-fast bench-assertions-eco2
+
+eco2-source:
+	$(MAKE) --no-print-directory eco-source eco-source-fast eco-synth $(ECO2)
+
+eco2-on-release:
+	tests/cases/eco2_on_release/run.sh $(BUILD)/eco2_on_release
+
+eco2-base:
+	$(MAKE) --no-print-directory eco-metal $(ECO2) ECO_REVISION=csi
+
+eco2-reduced:
+	$(MAKE) --no-print-directory eco-metal $(ECO2) ECO_REVISION=csi_reduced
+
+eco2-base-%:
+	$(MAKE) --no-print-directory eco-metal-$* $(ECO2) ECO_REVISION=csi
+
+eco2-reduced-%:
+	$(MAKE) --no-print-directory eco-metal-$* $(ECO2) ECO_REVISION=csi_reduced
+
+eco2-revision:
+	$(MAKE) --no-print-directory eco-metal-revision $(ECO2)
+
+signoff-eco2:
+	signoff run signoff/csi_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco2-fast:
+	signoff run signoff/csi_eco2_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-reduced-eco2:
+	signoff run signoff/csi_reduced_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-reduced-eco2-fast:
+	signoff run signoff/csi_reduced_eco2_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+bench-assertions-eco2:
+	scripts/bench_assertions.sh build/eco/eco2/design.json build/eco/eco2/bench_assertions
 
 views-base:
 	$(MAKE) --no-print-directory views REVISION=csi
@@ -235,6 +283,12 @@ cases-check:
 function:
 	signoff run signoff/csi.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
+# The ECO 2 bench, with its busy run, on the patched copy
+.PHONY: function-eco2
+function-eco2:
+	$(MAKE) --no-print-directory eco-source ECO_PATCH=eco/eco2.patch
+	signoff run signoff/csi_eco2.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_eco2
+
 # The bench at the 1.2 GHz grade's period
 function-fast:
 	signoff run signoff/csi_fast.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_fast
@@ -270,7 +324,7 @@ grades-bad:
 	! python3 scripts/grade_design.py --check design.json $(BUILD)/design_fast_bad.json
 
 # What CI runs
-ci: model-test cases-check grades grades-bad function function-fast unit bench-assertions bench-assertions-bad lanes8 ci-flow
+ci: model-test cases-check grades grades-bad function function-fast function-eco2 unit bench-assertions bench-assertions-bad lanes8 ci-flow
 
 # Own checks of what the sign-off command does not measure, on the final layout, each with its
 # planted faults
@@ -360,3 +414,4 @@ pin-list:
 
 # Functional ECO on a revision's routed database, outside make signoff and make ci
 include eco/eco.mk
+include eco/metal.mk

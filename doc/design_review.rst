@@ -11,7 +11,11 @@ EC-3), fixed by ECO 1 and in the shift-mode constraints. A reading of the
 plan's release 2.0 section against the rest of the plan, the kit's SRAM views
 and the sign-off command's help found four faults (PR-1 to PR-4). A reading of
 the plan's release 3.0 section and the draft 1.2 GHz limits, with the budgets
-and mode changes worked at 833 ps, found two (SG-1 and SG-2). Each row gives
+and mode changes worked at 833 ps, found two (SG-1 and SG-2). A reading of
+the plan's release 3.1 section (spare cells and the metal-only ECO 2) against
+the rest of the plan, the sign-off command's help on frozen layouts, the kit's
+Liberty and technology LEF and the released 3.0 design found five (MO-1 to
+MO-5). Each row gives
 the failing case, its severity, the fix that is now in the specification, and
 the test or run that covers it. A test named here is a run of the top-level
 testbench, listed in the Runs section of the document Top-level testbench,
@@ -339,3 +343,60 @@ Findings
        Release 2.0 remains the smaller 1.0 GHz layout.
      - floorplan check and own utilization check, region densities, on both
        fast layouts; run record area table
+   * - MO-1
+     - About 100 spare SDFHx1 with the clock pin tied low are register clock
+       pins on a constant, which the timer reports as unclocked, and no list
+       excuses them, so every configuration fails ``constrained``.
+     - high
+     - Spares are created after global placement and before the clock tree.
+       Each spare flop is clocked from clk_core, balanced by the tree builder,
+       with data, scan input and scan enable tied, on no chain and without
+       dont_touch. Spare gates keep tied inputs, open outputs and dont_touch.
+     - ``constrained``, ``structure`` and ``clocks`` of csi and csi_fast on
+       the 3.1 layout (no entry needed); the spare check on the placed and
+       final layouts, with six planted faults (make check-spares-bad)
+   * - MO-2
+     - The register block's read path sits among flops behind 16 weight
+       gates and the active-set gate, beside the clk_cfg bridge and its chain,
+       so "the nearest leaf and the nearest chain" could clock a new flop from
+       a gate or put a clk_core flop in the clk_cfg chain.
+     - medium
+     - An ECO flop is chosen by clock first and distance second, keeps its
+       ungated clk_core clock and joins a clk_core chain. ECO 2 as built needs
+       no flop: busy is a function of existing context registers.
+     - the ECO 2 bench on the ECO netlists (csi_eco2 and the other three
+       configurations); scan shift through every chain and the clock-tree
+       check of both ECO layouts; the spare check's flop clock item
+   * - MO-3
+     - With a rank-4 report in the array, rst_cfg_n alone held 16 ns: the
+       plan said busy reads 0 after either reset, where every core register
+       is kept through a clk_cfg reset, and clearing it would cross a reset
+       into clk_core.
+     - medium
+     - busy reads 0 after a core reset, and a clk_cfg reset alone leaves it.
+     - busy run: rst_cfg_n alone with a report in the array reads busy 1,
+       rst_core_n alone reads 0
+   * - MO-4
+     - A read result is some clk_cfg cycles old when it arrives, and a first
+       beat accepted meanwhile starts a report that a clock stop then cuts;
+       an estimator that stops without est_last keeps busy at 1 for ever.
+     - medium
+     - Software stops the estimate stream, then polls busy, and resets the
+       core anyway if busy still reads 1 after the latency bound
+       (specification, Busy flag).
+     - busy run: a read executed at a first beat's edge, a stream stopped in
+       mid-report past the latency bound, then a core reset
+   * - MO-5
+     - The held layers stopped at M7, leaving V7 to M9 unchecked, and a
+       tapped net already on V5 to M7 could not be routed again without
+       failing them. The proofs compared each revision only with the patched
+       RTL and its own 3.1 netlist, so different chain positions in the two
+       revisions would pass.
+     - low
+     - The frozen layers are V5 to M9. A tapped net keeps its wires and gains
+       a branch from an M2 to M5 segment. ECO 2 is mapped once on the base
+       and its cell list replayed on the reduced revision, whose ECO netlist
+       is proved equal to the base's with scan free.
+     - ``frozen`` of the four ECO 2 configurations (base_layers and layers
+       V5 to M9); the routing stage's own shape comparison, with its planted
+       copy; the revision proof of the ECO netlists (make eco2-revision)

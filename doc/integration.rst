@@ -487,6 +487,46 @@ routing rounds. ``ECO_HOLD_MARGIN`` is the hold margin of the repair, which
 must stay under the start layout's worst hold so that only paths that the ECO
 made are padded. The stage is not part of ``make signoff`` or ``make ci``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 3.1 both revisions carry 102 groups of spare cells
+(specification, Floorplan, Spare cells), and their base layers (every cell,
+its place and master, fill included) are treated as fixed. A later change is
+made in the metal layers alone by ``make eco-metal ECO_PATCH=eco/NAME.patch
+ECO_REVISION=csi`` (then ``csi_reduced``). Beside the patch it needs two
+files of its own. eco/NAME_cone.sv writes the change over the registers of the
+release netlist, and eco/NAME_bind.tcl says where each port of that cone meets
+the netlist: a register's output, a buffered copy of a net, the net that drives
+a pin, or a pin that leaves its net for the cone's output. The stage maps the
+cone onto the spare types by synthesis restricted to them, puts each cell on
+the nearest free spare of its type, adds spare buffers on cone nets longer
+than ``ECO_SEGMENT`` (80 um), and joins them to the database by query. It then
+routes only the changed nets on M2 to M5, with every other net held as fixed
+metal. An existing net that gains a load keeps all its wires and gains a branch
+from one of its M2 to M5 segments. A comparison of every shape before and after
+fails on any change outside those nets or on V5 and above, and it is seen to
+fail on a planted copy in every run. The reduced revision replays the base's
+cell list, so both revisions use the same spares. ``make eco-metal-equivalence``
+proves the ECO netlist against the patched RTL and against the start netlist
+with the moved loads put back, ``eco-metal-revision`` the reduced ECO netlist
+against the base's, and ``eco-metal-scan``, ``-reset`` and ``-clock-tree`` run
+the own checks. ECO 2 is run that way by ``make signoff``
+(runs/eco2.rst).
+
+Busy flag
+---------
+
+Only the ECO 2 builds (csi_eco2, csi_eco2_fast, csi_reduced_eco2 and
+csi_reduced_eco2_fast) have STATUS bit 9, ``busy``. The release 3.1 base
+builds read 0 there. Before the chip stops clk_core or asserts rst_core_n,
+software stops the estimate stream, then polls STATUS until busy reads 0. A
+read result is some clk_cfg cycles old, and a beat accepted meanwhile would
+start a report, so the stream must stop first. If busy still reads 1 after the
+latency bound with the stream stopped (15,000 clk_core cycles as built), the
+estimator stopped in mid-report, and software resets the core anyway. A clk_cfg
+reset alone leaves busy as it is.
+
 Estimates
 ---------
 

@@ -120,7 +120,8 @@ address name            access fields
 0x01    COMMIT          WO     write with bit 0 set commits the shadow set
 0x02    STATUS          R/W1C  0 commit_error, 1 frame_error,
                                2 unconfigured (sticky, write 1 to clear);
-                               8 configured (read only)
+                               8 configured (read only); 9 busy (read
+                               only, ECO 2 builds only, else 0)
 0x03    COUNT           RO     15:0 reports sent, 31:16 reports dropped or
                                discarded (both wrap)
 0x04    SHAPE           RW     5:0 P, 13:8 N3, 18:16 L, 22:20 d, 26:24 R
@@ -162,6 +163,10 @@ STATUS write-1-to-clear and a new error at the the error wins, the bit stays
 same edge                                      set
 COUNT read and a report event at the same edge the read returns the value
                                                before the event
+STATUS read and a first beat at the same edge  busy reads as before the beat:
+                                               0 if no report was in the block
+STATUS read and the edge that accepts a        busy reads as before the word:
+report's last word                             1
 shadow write and a commit                      requests are serial, so they
                                                execute in request order
 rst_cfg_n during a request                     the request executes at most

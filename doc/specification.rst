@@ -296,6 +296,34 @@ Two sequences show the rule at work.
   and committed. SHAPE and SELECT were not written after the reset, so the
   commit is refused in the same way.
 
+Busy flag
+~~~~~~~~~
+
+The ECO 2 builds of release 3.1 (csi_eco2, csi_eco2_fast, csi_reduced_eco2 and
+csi_reduced_eco2_fast) add STATUS bit 9, ``busy``. In the release 3.1 base
+builds the bit is unused and reads 0. busy is 1 while any report is in the
+block. A report enters at the edge that accepts its first beat and leaves at the
+edge that accepts its last report word, or, if it is dropped or discarded, at
+the edge that accepts its ``est_last``. Up to three reports can be in the block
+at once, one in each context, and one report holds both the array and the send
+context while it is reprojected. So when one report leaves and the next enters
+at the same edge, busy stays 1, and a dropped one-beat report never sets it.
+
+busy is a function of registers of the three contexts: capture from the first
+beat to the handover or the drop, the array while u_ctrl is not idle, and the
+send context until the edge that accepts the last word. A core reset cuts every
+report, so busy reads 0 after it. A clk_cfg reset alone changes no core state
+and leaves busy as it is. A STATUS read returns busy as it was before the events
+of the edge at which the read executes, as for COUNT.
+
+Software that wants to stop clk_core or assert rst_core_n first stops the
+estimate stream, then polls busy until it reads 0. Polling alone is not enough,
+because a read result is some clk_cfg cycles old when it arrives, and a beat
+accepted meanwhile starts a report. An estimator that stops in mid-report,
+without ``est_last``, leaves capture inside that report, so busy stays 1. If
+busy still reads 1 after the latency bound with the stream stopped (7,500
+cycles at 8 lanes, 15,000 as built), software resets the core anyway.
+
 Errors
 ------
 
@@ -525,7 +553,11 @@ while rst_cfg_n is asserted, because a request that is still high when that
 reset ends is taken as a new request. For a write, cfg_rdata returns the
 register's value before the write.
 
-A request takes about 3 clk_cfg plus 4 clk_core cycles to its acknowledge.
+A request executes at the fourth clk_core edge after the clk_cfg edge that
+registers cfg_req: two edges through the synchronizer, one that takes the held
+fields and one that executes. Where the synchronizer resolves late it is one
+edge later. A read returns the state from before that edge's events. A request
+takes about 3 clk_cfg plus 4 clk_core cycles to its acknowledge.
 
 Units
 -----
