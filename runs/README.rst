@@ -104,6 +104,14 @@ reduced                        sign-off: PASS at  +6.6
 3.1 reduced         see record revision, whole    +171.5 /   0          +5.9    --       0     12,563
                                sign-off: PASS at  +4.5
                                both grades
+ECO 2, base         0093586    metal-only ECO,    +171.3 /   0          +5.9    --       0     12,563
+                               whole sign-off:    +4.3
+                               PASS at both
+                               grades
+ECO 2, reduced      0093586    metal-only ECO,    +170.9 /   0          +7.1    --       0     12,563
+                               whole sign-off:    +3.9
+                               PASS at both
+                               grades
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -131,4 +139,5 @@ The records:
 * ``speed_grade_3_0.rst``: release 3.0's 1.2 GHz grade, the measurement of 2.0 at 833 ps and the trials
 * ``release_3_0.rst``: release 3.0 of both revisions at both grades
 * ``spares_3_1.rst``: release 3.1's base and reduced revision with the spare cell fabric
+* ``eco2.rst``: ECO 2, STATUS busy, as a metal-only change on both 3.1 layouts
 * ``signoff.csv``: the sign-off command's record of each level

@@ -15,6 +15,38 @@ csi,setup_slack_ns,0.170293
 csi,synth_cells,62712
 csi,timed_endpoints,73989
 csi,wire_length_um,703096
+csi_eco2,bench_lanes,4
+csi_eco2,bench_report_latency_cycles,14238
+csi_eco2,cell_area_um2,12562.6
+csi_eco2,core_area_um2,40679.1
+csi_eco2,die_area_um2,44327.3
+csi_eco2,excepted_endpoints,28310
+csi_eco2,exceptions,14
+csi_eco2,hold_slack_ns,0.005886
+csi_eco2,max_delays_ns,15
+csi_eco2,period_ns,1
+csi_eco2,power_mw,70.467
+csi_eco2,report_latency_at_8_lanes,7119
+csi_eco2,setup_slack_ns,0.171345
+csi_eco2,synth_cells,62671
+csi_eco2,timed_endpoints,73989
+csi_eco2,wire_length_um,703762
+csi_eco2_fast,bench_lanes,4
+csi_eco2_fast,bench_report_latency_cycles,14238
+csi_eco2_fast,cell_area_um2,12562.6
+csi_eco2_fast,core_area_um2,40679.1
+csi_eco2_fast,die_area_um2,44327.3
+csi_eco2_fast,excepted_endpoints,28310
+csi_eco2_fast,exceptions,14
+csi_eco2_fast,hold_slack_ns,0.005886
+csi_eco2_fast,max_delays_ns,14.833
+csi_eco2_fast,period_ns,0.833
+csi_eco2_fast,power_mw,84.0364
+csi_eco2_fast,report_latency_at_8_lanes,7119
+csi_eco2_fast,setup_slack_ns,0.004346
+csi_eco2_fast,synth_cells,62671
+csi_eco2_fast,timed_endpoints,73989
+csi_eco2_fast,wire_length_um,703762
 csi_fast,bench_lanes,4
 csi_fast,bench_report_latency_cycles,14238
 csi_fast,cell_area_um2,12562.6
@@ -47,6 +79,38 @@ csi_reduced,setup_slack_ns,0.171464
 csi_reduced,synth_cells,62712
 csi_reduced,timed_endpoints,73989
 csi_reduced,wire_length_um,702094
+csi_reduced_eco2,bench_lanes,4
+csi_reduced_eco2,bench_report_latency_cycles,14238
+csi_reduced_eco2,cell_area_um2,12562.6
+csi_reduced_eco2,core_area_um2,40679.1
+csi_reduced_eco2,die_area_um2,41667.7
+csi_reduced_eco2,excepted_endpoints,28310
+csi_reduced_eco2,exceptions,14
+csi_reduced_eco2,hold_slack_ns,0.00712
+csi_reduced_eco2,max_delays_ns,15
+csi_reduced_eco2,period_ns,1
+csi_reduced_eco2,power_mw,70.4669
+csi_reduced_eco2,report_latency_at_8_lanes,7119
+csi_reduced_eco2,setup_slack_ns,0.170933
+csi_reduced_eco2,synth_cells,62671
+csi_reduced_eco2,timed_endpoints,73989
+csi_reduced_eco2,wire_length_um,702760
+csi_reduced_eco2_fast,bench_lanes,4
+csi_reduced_eco2_fast,bench_report_latency_cycles,14238
+csi_reduced_eco2_fast,cell_area_um2,12562.6
+csi_reduced_eco2_fast,core_area_um2,40679.1
+csi_reduced_eco2_fast,die_area_um2,41667.7
+csi_reduced_eco2_fast,excepted_endpoints,28310
+csi_reduced_eco2_fast,exceptions,14
+csi_reduced_eco2_fast,hold_slack_ns,0.00712
+csi_reduced_eco2_fast,max_delays_ns,14.833
+csi_reduced_eco2_fast,period_ns,0.833
+csi_reduced_eco2_fast,power_mw,84.0363
+csi_reduced_eco2_fast,report_latency_at_8_lanes,7119
+csi_reduced_eco2_fast,setup_slack_ns,0.003933
+csi_reduced_eco2_fast,synth_cells,62671
+csi_reduced_eco2_fast,timed_endpoints,73989
+csi_reduced_eco2_fast,wire_length_um,702760
 csi_reduced_fast,bench_lanes,4
 csi_reduced_fast,bench_report_latency_cycles,14238
 csi_reduced_fast,cell_area_um2,12562.6
