@@ -13,8 +13,23 @@ step() {
     echo "== $1 ($(date +%H:%M:%S))"
 }
 
-step "synthesis and layout through global placement"
+step "synthesis"
 rm -rf "$build"
+if ! make synth; then
+    echo "FAIL: synthesis stopped"
+    exit 1
+fi
+
+# The reduced revision's early sign-off needs only the synthesized netlist, since CI does not place
+# the revision: it runs beside the layout flow
+declare -A early_pids
+for config in csi_reduced csi_reduced_fast; do
+    signoff run signoff/$config.toml --early "$build/synth/csi_top.v" --out "$build/signoff_early_$config" -j 2 \
+        > "$build/signoff_early_$config.log" 2>&1 &
+    early_pids[$config]=$!
+done
+
+step "layout through global placement"
 if ! make place; then
     echo "FAIL: the flow stopped"
     exit 1
@@ -37,17 +52,10 @@ make check-spares-bad || failed+=(check-spares-bad)
 step "equivalence of the placed netlist with the RTL"
 make equivalence || failed+=(equivalence)
 
-step "early sign-off: the placed base and the reduced revision's synthesized netlist, at both speed grades, side by side"
-# CI does not place the revision: its level is held to its constraints on the netlist before scan.
-# The four runs are independent and light, so they share the cores.
-early_threads=$(( NUM_CORES / 4 > 0 ? NUM_CORES / 4 : 1 ))
-declare -A early_pids
-for config in csi csi_fast csi_reduced csi_reduced_fast; do
-    case $config in
-        csi_reduced*) layout="$build/synth/csi_top.v" ;;
-        *) layout="$build/results/3_place.def" ;;
-    esac
-    signoff run signoff/$config.toml --early "$layout" --out "$build/signoff_early_$config" -j "$early_threads" \
+step "early sign-off: the placed base at both speed grades, side by side, and the reduced revision's"
+early_threads=$(( NUM_CORES / 2 > 0 ? NUM_CORES / 2 : 1 ))
+for config in csi csi_fast; do
+    signoff run signoff/$config.toml --early "$build/results/3_place.def" --out "$build/signoff_early_$config" -j "$early_threads" \
         > "$build/signoff_early_$config.log" 2>&1 &
     early_pids[$config]=$!
 done
