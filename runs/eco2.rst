@@ -178,3 +178,13 @@ execute edge from port timing alone, so it also runs on the netlists.
 
 Not done: the array-to-send handover is not visible at the ports, so it is not
 swept.
+
+CI
+--
+
+CI now runs the spare check with its planted faults on the placed design and
+the ECO 2 bench on the patched copy (``make function-eco2``). A dry run of
+``.ci/run`` from a fresh clone with an empty HOME passed in 1,263 s; with the
+reduced revision's early sign-off moved beside the layout flow and the base's
+two at half the threads each, the next dry run passed in 956 s (15.9 minutes;
+release 3.0's took 22.3).
