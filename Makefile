@@ -149,20 +149,38 @@ pictures:
 
 # Sign-off of both revisions at both speed grades: the base from a clean tree to GDS and its
 # sign-off, then the reduced revision from that fresh base database (its stage starts from the
-# base's sign-off extraction), then the views of each. A whole sign-off run takes most of the
-# memory, so the four run one after another. Every part runs whatever failed before it, and the
-# target fails at the end if any part failed. SIGNOFF_FLAGS=--release gives the release run.
+# base's sign-off extraction), then the views of each, then ECO 2 on both. Every part runs whatever
+# failed before it, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--release
+# gives the release run.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
+
+# One sign-off run alone peaks at about 22 GB early on, where several checks overlap. Two runs of
+# one layout fit in the 47 GB side by side (38.8 GB at their joint peak) when the second starts
+# seven minutes after the first, so the two grades of each layout run as a pair at 7 threads each.
+SIGNOFF_PAIR_JOBS ?= 7
+SIGNOFF_STAGGER   ?= 420
+SIGNOFF_LOGS       = $(BUILD)/signoff_logs
+
+
+signoff-pair-%:
+	mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-$* SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) > $(SIGNOFF_LOGS)/$*.log 2>&1 & slow=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	$(MAKE) --no-print-directory signoff-$*-fast SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) > $(SIGNOFF_LOGS)/$*-fast.log 2>&1; fast=$$?; \
+	wait $$slow; slow=$$?; \
+	cat $(SIGNOFF_LOGS)/$*.log $(SIGNOFF_LOGS)/$*-fast.log; \
+	echo "== signoff-$*: exit $$slow, signoff-$*-fast: exit $$fast"; \
+	test $$slow = 0 -a $$fast = 0
 BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset check-spares-final
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
     check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced check-spares-reduced
 ECO2_CHECKS    = equivalence clock-tree scan reset
-ECO2_PARTS     = eco2-source eco2-on-release eco2-base eco2-reduced signoff-eco2 signoff-eco2-fast \
-    signoff-reduced-eco2 signoff-reduced-eco2-fast $(foreach check,$(ECO2_CHECKS),eco2-base-$(check) eco2-reduced-$(check)) \
+ECO2_PARTS     = eco2-source eco2-on-release eco2-base eco2-reduced signoff-pair-eco2 \
+    signoff-pair-reduced-eco2 $(foreach check,$(ECO2_CHECKS),eco2-base-$(check) eco2-reduced-$(check)) \
     eco2-base-equivalence-bad eco2-revision bench-assertions-eco2
-SIGNOFF_PARTS  = gds pictures signoff-base signoff-base-fast $(BASE_CHECKS) views-base check-views-base \
-    views-base-fast check-views-base-fast reduced picture-reduced signoff-reduced signoff-reduced-fast \
+SIGNOFF_PARTS  = gds pictures signoff-pair-base $(BASE_CHECKS) views-base check-views-base \
+    views-base-fast check-views-base-fast reduced picture-reduced signoff-pair-reduced \
     $(REDUCED_CHECKS) views-reduced check-views-reduced views-reduced-fast check-views-reduced-fast \
     $(ECO2_PARTS) bench-assertions bench-assertions-bad
 
