@@ -512,7 +512,8 @@ proves the ECO netlist against the patched RTL and against the start netlist
 with the moved loads put back, ``eco-metal-revision`` the reduced ECO netlist
 against the base's, and ``eco-metal-scan``, ``-reset`` and ``-clock-tree`` run
 the own checks. ECO 2 is run that way by ``make signoff``
-(runs/eco2.rst).
+(runs/eco2.rst), and the release 3.1 run signed off its four configurations
+(runs/release_3_1.rst).
 
 Busy flag
 ---------

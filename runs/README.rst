@@ -112,6 +112,20 @@ ECO 2, reduced      0093586    metal-only ECO,    +170.9 /   0          +7.1    
                                whole sign-off:    +3.9
                                PASS at both
                                grades
+release 3.1, base   3f01541    GDS, release       +170.3 /   0          +5.9    213 GR   0     12,563
+                               sign-off: PASS at  +3.3
+                               both grades
+release 3.1,        3f01541    revision, release  +171.5 /   0          +5.9    --       0     12,563
+reduced                        sign-off: PASS at  +4.5
+                               both grades
+release 3.1, ECO 2  3f01541    metal-only ECO,    +171.3 /   0          +5.9    --       0     12,563
+on the base                    release sign-off:  +4.3
+                               PASS at both
+                               grades
+release 3.1, ECO 2  3f01541    metal-only ECO,    +170.9 /   0          +7.1    --       0     12,563
+on the reduced                 release sign-off:  +3.9
+                               PASS at both
+                               grades
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -140,4 +154,5 @@ The records:
 * ``release_3_0.rst``: release 3.0 of both revisions at both grades
 * ``spares_3_1.rst``: release 3.1's base and reduced revision with the spare cell fabric
 * ``eco2.rst``: ECO 2, STATUS busy, as a metal-only change on both 3.1 layouts
+* ``release_3_1.rst``: release 3.1 of all eight configurations, ECO 2 included
 * ``signoff.csv``: the sign-off command's record of each level
