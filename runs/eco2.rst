@@ -150,7 +150,7 @@ peaked at 38.8 GB with two runs side by side.
 
 Own checks, on both revisions' ECO layouts: the clock-tree check, scan shift
 through all 17 chains and the reset simulation of the patched synthesis and of
-the layout pass. The proofs (eqcheck) pass: the ECO netlist against the patched
+the layout pass. The proofs pass: the ECO netlist against the patched
 RTL, against the 3.1 netlist with read_data[9]/D put back on its old net (58,438
 points, scan free, so the chains are proved too), and the reduced ECO netlist
 against the base's (58,438 points, scan free). The second proof fails, as it
