@@ -58,6 +58,11 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 read_rtl -top csi_top {*}$includes {*}$sources
 
+# Units kept as modules, only for a count of cells by unit: CSI_KEEP_UNITS lists their module names
+if {[info exists env(CSI_KEEP_UNITS)]} {
+    set_keep_hierarchy -in_place $env(CSI_KEEP_UNITS)
+}
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

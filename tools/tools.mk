@@ -41,3 +41,6 @@ ECO_MAP = $(GATESYN) --same-polarity
 # Metal-only ECO: laypnr's wiring check (opens, dead ends, rings), sourced by the routing stage's
 # sessions
 ECO_ROUTE_WIRING_HOOK = tools/eco_route_wiring.tcl
+
+# csi8's repair settings of laypnr, sourced by its layout hooks (flow/csi8_*.tcl)
+CSI8_REPAIR_HOOK = tools/csi8_repair.tcl
