@@ -1,8 +1,12 @@
 # Build of csi_top: synthesis and layout through global placement, and their checks.
 
-DESIGN     = csi
+DESIGN     ?= csi
 TOP        = csi_top
-BUILD      = build/$(DESIGN)
+BUILD      ?= build/$(DESIGN)
+
+# The design file and layout settings; the 8-lane derivative csi8 gives its own (flow/csi8.mk)
+DESIGN_FILE ?= design.json
+FLOW_CONFIG ?= flow/config.mk
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 # Synthesis and layout repeat exactly only at one thread count, so they keep theirs whatever
@@ -14,7 +18,7 @@ include tools/tools.mk
 
 # RTL: the design's file list, one path a line, with +incdir+ for include folders
 RTL_LIST ?= $(BUILD)/rtl_files.f
-FLOW_SDC  = constraints/csi_flow.sdc
+FLOW_SDC ?= constraints/csi_flow.sdc
 
 RESULTS = $(BUILD)/results
 SYNTH_NETLIST = $(BUILD)/synth/$(TOP).v
@@ -23,7 +27,7 @@ PLACED_DEF = $(RESULTS)/3_place.def
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin,
 # and only the rising-edge scan flops are wanted.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     CSI_BUILD=$(BUILD) \
     WORK_HOME=$(BUILD) \
     RESULTS_DIR=$(RESULTS) \
@@ -41,9 +45,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place
 
 # Synthesis
-$(BUILD)/rtl_files.f: design.json
+$(BUILD)/rtl_files.f: $(DESIGN_FILE)
 	mkdir -p $(BUILD)
-	python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(["+incdir+" + folder for folder in design["inc"]] + design["files"]))' > $@
+	python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); print("\n".join(["+incdir+" + folder for folder in design["inc"]] + design["files"]))' > $@
 
 $(SYNTH_NETLIST): $(RTL_LIST) $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/dev/null)) $(FLOW_SDC) constraints/csi.sdc tools/synth.tcl
 	mkdir -p $(BUILD)/synth
@@ -52,6 +56,18 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/
 	grep -E 'FLOW-04|Warning' $(BUILD)/synth/synth.log || true
 
 synth: $(SYNTH_NETLIST)
+
+# Cells by unit, for the records: a second synthesis with the units kept as modules. The layout
+# never takes this netlist.
+UNITS = csi_capture csi_chan_buf csi_port_sel csi_mac_array csi_lane csi_dft_weight csi_delay_sel \
+    csi_coef_buf csi_proj_buf csi_quant csi_report_seq csi_regs csi_cfg_bridge csi_ctrl
+
+.PHONY: unit-cells
+unit-cells: $(RTL_LIST)
+	mkdir -p $(BUILD)/synth_units
+	CSI_KEEP_UNITS='$(UNITS)' FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) $(SYNTHESIZE) $(RTL_LIST) $(FLOW_SDC) $(BUILD)/synth_units \
+	    > $(BUILD)/synth_units/synth.log 2>&1 || (tail -20 $(BUILD)/synth_units/synth.log; exit 1)
+	python3 scripts/unit_cells.py $(BUILD)/synth_units/csi_top.v | tee $(BUILD)/synth_units/unit_cells.txt
 
 # The flow starts from the synthesized netlist and the flow's constraints
 # The flow's make gets both files with -o, so it remakes nothing on their account: a new netlist or
@@ -62,10 +78,10 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
 # The layout settings and the floorplan and placement scripts redo the layout from its start too
-LAYOUT_SETTINGS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl \
+LAYOUT_SETTINGS = $(FLOW_CONFIG) flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/tapcell.tcl \
     flow/pdn.tcl flow/pdn_check.tcl flow/layer_rc.tcl flow/netlist_query.tcl flow/scan_stitch.tcl \
     flow/scan_enable_tree.tcl flow/scan_enable_rebuild.tcl flow/sram_clock_gates.tcl flow/global_place_report.tcl flow/place_repair.tcl \
-    flow/place_report.tcl flow/spare_cells.tcl scripts/spare_groups.tcl scripts/logic_regions.tcl
+    flow/place_report.tcl flow/spare_cells.tcl scripts/spare_groups.tcl scripts/logic_regions.tcl $(DESIGN_LAYOUT_SETTINGS)
 
 $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/csi.sdc $(LAYOUT_SETTINGS)
 	mkdir -p $(RESULTS)
@@ -82,12 +98,12 @@ place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 # Clock tree, routing, fill, extraction and GDS. A changed hook script removes its stage's
 # database, so that the flow restarts there.
-$(RESULTS)/cts.scripts: flow/cts_sram_clocks.tcl flow/cts_repair.tcl tools/tools.mk
+$(RESULTS)/cts.scripts: flow/cts_sram_clocks.tcl flow/cts_repair.tcl tools/tools.mk $(DESIGN_CTS_SCRIPTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 	touch $@
 
-$(RESULTS)/route.scripts: $(wildcard flow/route_*.tcl) flow/port_clock_leaves.tcl
+$(RESULTS)/route.scripts: $(wildcard flow/route_*.tcl) flow/port_clock_leaves.tcl $(DESIGN_ROUTE_SCRIPTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
@@ -107,15 +123,20 @@ finish: route
 gds: finish
 	$(FLOW) $(RESULTS)/6_final.gds
 
+# A script of our own in the flow's session, on the flow's settings: make flow-run RUN_SCRIPT=FILE
+.PHONY: flow-run
+flow-run:
+	$(FLOW) run RUN_SCRIPT=$(RUN_SCRIPT) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))
+
 # Floorplan and scan targets on the placed design
 check-floorplan:
-	DEF_FILE=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan.txt 2>&1 || true
+	CONFIG=$(FLOW_CONFIG) DEF_FILE=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan.txt 2>&1 || true
 	grep -E '^(ok|FAIL|floorplan)' $(BUILD)/reports/check_floorplan.txt
 	grep -q '^floorplan check: PASS' $(BUILD)/reports/check_floorplan.txt
 
 # The same check on a small placed design with known faults; it must fail
 check-floorplan-bad:
-	OPENROAD=$(OPENROAD) scripts/check_floorplan_bad.sh $(PLACED_DEF) $(BUILD)/check_floorplan_bad
+	CONFIG=$(FLOW_CONFIG) OPENROAD=$(OPENROAD) scripts/check_floorplan_bad.sh $(PLACED_DEF) $(BUILD)/check_floorplan_bad
 
 # Spare cell fabric on the placed design, or on another layout given as SPARE_DEF, and the same
 # check on a copy with planted faults, which must fail
@@ -123,7 +144,7 @@ SPARE_DEF ?= $(PLACED_DEF)
 
 .PHONY: check-spares check-spares-bad
 check-spares:
-	DEF_FILE=$(SPARE_DEF) $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(basename $(SPARE_DEF))_spares.txt 2>&1 || true
+	CONFIG=$(FLOW_CONFIG) DEF_FILE=$(SPARE_DEF) $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(basename $(SPARE_DEF))_spares.txt 2>&1 || true
 	grep -E '^(ok|FAIL|     |spare check)' $(basename $(SPARE_DEF))_spares.txt
 	grep -q '^spare check: PASS' $(basename $(SPARE_DEF))_spares.txt
 
@@ -136,7 +157,7 @@ equivalence:
 
 # Constraints and taps on the placed design
 early:
-	signoff run signoff/csi.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
 # Layout pictures: the placed design in CI, and the final layout of each revision for doc/
 PYTHON_EXE ?= python3
@@ -367,14 +388,14 @@ check-reset-bad:
 	tests/cases/reset_faults/run.sh $(BUILD)/reset_faults $(SYNTH_NETLIST) $(FINAL_V)
 
 check-util:
-	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_util.tcl
+	CONFIG=$(FLOW_CONFIG) LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_util.tcl
 
 # One of the planted faults is a layout without a clock tree, so they start from the placed DEF
 check-util-bad:
 	OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(RESULTS)/3_place.def $(BUILD)/util_faults
 
 check-clock-tree:
-	LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
+	CONFIG=$(FLOW_CONFIG) LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl
 
 check-spares-final:
 	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(FINAL_DEF)
@@ -433,3 +454,4 @@ pin-list:
 # Functional ECO on a revision's routed database, outside make signoff and make ci
 include eco/eco.mk
 include eco/metal.mk
+include flow/csi8.mk
