@@ -11,21 +11,18 @@ if {$stage ni {placed final}} {
 set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 source flow/netlist_query.tcl
 source [file join [file dirname [info script]] logic_regions.tcl]
+source [file join [file dirname [info script]] layout_settings.tcl]
 
-# Flow settings, from the layout configuration
-set settings {}
-set config [open $config_file]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
+# Flow settings, from the layout configuration and the files it includes
+if {[catch {layout_settings_read $config_file} settings]} {
+    puts "floorplan check: FAIL $settings"
+    exit 1
 }
-close $config
 proc setting {name} {
-    if {![dict exists $::settings $name]} {
-        error "$name is not set in $::config_file"
+    if {[catch {layout_setting $::settings $name} value]} {
+        error "$value in $::config_file"
     }
-    dict get $::settings $name
+    return $value
 }
 
 set failures 0
@@ -78,6 +75,11 @@ verdict aspect_ratio [expr {$aspect >= 2.2 && $aspect <= 2.8}] [format "%.2f, pl
 set reduced_height [expr {$die_height * (1.0 - [setting CSI_STRIP_PERCENT] / 100.0)}]
 set strip [expr {$die_height - $reduced_height}]
 set reduced_core_top [expr {$reduced_height - [setting CSI_CORE_MARGIN]}]
+# An outline without a strip, such as csi8's, has no reduced outline: its items then hold the
+# core top and the north pins where they are
+set has_strip [expr {$strip > 1e-6}]
+set core_top_name [expr {$has_strip ? "reduced core top" : "core top"}]
+set outline_name [expr {$has_strip ? "reduced outline" : "outline"}]
 
 # SRAMs by master and index
 set banks {}
@@ -153,7 +155,7 @@ verdict macro_pairs [expr {![llength $gap_faults] && ![llength $order_faults]}] 
 verdict macro_orientation [expr {![llength $orientation_faults]}] \
     [expr {[llength $orientation_faults] ? [some $orientation_faults] : "pin edges face in pairs, control pins south"}]
 verdict macro_row_top [expr {![llength $top_faults]}] \
-    [expr {[llength $top_faults] ? [some $top_faults] : [format "every column ends within 0.4 um under the reduced core top, %.3f um" $reduced_core_top]}]
+    [expr {[llength $top_faults] ? [some $top_faults] : [format "every column ends within 0.4 um under the %s, %.3f um" $core_top_name $reduced_core_top]}]
 
 # Legal macro placement: inside the core, on the grid, on M4 tracks, no overlap
 set grid [$tech getManufacturingGrid]
@@ -189,7 +191,10 @@ verdict macro_legal [expr {![llength $legal_faults]}] [expr {[llength $legal_fau
 # Keep-outs: the north strip with the reduced outline's north margin, and the pin channels, hold no
 # rows and no cells. Global placement leaves cells where legalization will still move them, so a
 # cell counts by its centre.
-set keep_outs [list [list strip [um [$core xMin]] $reduced_core_top [um [$core xMax]] [um [$core yMax]]]]
+set keep_outs {}
+if {$has_strip} {
+    lappend keep_outs [list strip [um [$core xMin]] $reduced_core_top [um [$core xMax]] [um [$core yMax]]]
+}
 for {set pair 0} {$pair < [llength $columns]} {incr pair 2} {
     set west_box [[lindex $columns $pair 0] getBBox]
     set east_box [[lindex $columns [expr {$pair + 1}] 0] getBBox]
@@ -228,11 +233,13 @@ foreach blockage [$block getBlockages] {
         set blocked 1
     }
 }
-if {!$blocked} {
+if {$has_strip && !$blocked} {
     lappend keep_out_faults "no placement blockage covers the strip"
 }
+set channel_count [expr {[llength $keep_outs] - $has_strip}]
 verdict keep_outs [expr {![llength $keep_out_faults]}] \
-    [expr {[llength $keep_out_faults] ? [some $keep_out_faults] : "strip and [expr {[llength $keep_outs] - 1}] pin channels free of rows and cells"}]
+    [expr {[llength $keep_out_faults] ? [some $keep_out_faults] :
+           $has_strip ? "strip and $channel_count pin channels free of rows and cells" : "$channel_count pin channels free of rows and cells, no strip in this outline"}]
 
 set short_rows {}
 foreach row [$block getRows] {
@@ -284,7 +291,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict pin_sides [expr {![llength $pin_faults]}] \
-    [expr {[llength $pin_faults] ? [some $pin_faults] : "est_* west, rpt_* east, cfg_* and scan_* north over the end columns, clocks and resets south at the middle, none in the strip, all inside the die"}]
+    [expr {[llength $pin_faults] ? [some $pin_faults] :
+           "est_* west, rpt_* east, cfg_* and scan_* north over the end columns, clocks and resets south at the middle, [expr {$has_strip ? "none in the strip" : "est_* and rpt_* under the core top"}], all inside the die"}]
 
 # Reduced outline's north margin: nothing but the north pins' wires above the reduced core top, and
 # each north pin's landing place in the reduced outline (its shape moved down by the strip, with
@@ -337,8 +345,13 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-verdict reduced_margin [expr {![llength $margin_faults]}] \
-    [expr {[llength $margin_faults] ? [some $margin_faults] : [format "no SRAM, row, cell or supply strap above %.3f um, so the [llength $landing_zones] north pins land clear at %.3f um" $reduced_core_top $reduced_height]}]
+if {$has_strip} {
+    verdict reduced_margin [expr {![llength $margin_faults]}] \
+        [expr {[llength $margin_faults] ? [some $margin_faults] : [format "no SRAM, row, cell or supply strap above %.3f um, so the [llength $landing_zones] north pins land clear at %.3f um" $reduced_core_top $reduced_height]}]
+} else {
+    verdict north_margin [expr {![llength $margin_faults]}] \
+        [expr {[llength $margin_faults] ? [some $margin_faults] : [format "no SRAM, row, cell or supply strap above the core top at %.3f um, none on the [llength $landing_zones] north pins" $reduced_core_top]}]
+}
 
 # Routing and supply layers
 set layer_faults {}
@@ -403,10 +416,10 @@ set free_area [expr {$reduced_core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {$stage eq "placed"} {
     verdict utilization [expr {$utilization <= [setting CSI_UTILIZATION_TARGET]}] \
-        [format "%.1f%% in the reduced outline (%.0f um2 of cells and taps over %.0f um2 of its core outside the macros), at most the final target of %s%%" \
-            $utilization $cell_area $free_area [setting CSI_UTILIZATION_TARGET]]
+        [format "%.1f%% in the %s (%.0f um2 of cells and taps over %.0f um2 of its core outside the macros), at most the final target of %s%%" \
+            $utilization $outline_name $cell_area $free_area [setting CSI_UTILIZATION_TARGET]]
 } else {
-    puts [format "note utilization                 %.1f%% in the reduced outline, judged by check_util.tcl on a final layout" $utilization]
+    puts [format "note utilization                 %.1f%% in the %s, judged by check_util.tcl on a final layout" $utilization $outline_name]
 }
 set slvt_share [expr {$logic_cells ? 100.0 * $slvt / $logic_cells : 0.0}]
 verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% of %d cells, limit 32%%" $slvt_share $logic_cells]
@@ -417,6 +430,58 @@ foreach region [region_densities $block $regions] {
     lassign $region name density used room
     verdict "density $name" [expr {$room > 0 && $density <= $region_density_limit}] \
         [format "%.1f%% (%.0f of %.0f um2 of rows), limit %.0f%%" $density $used $room $region_density_limit]
+}
+
+# Lane plan of csi8: the lanes' registers in the south band, west to east in the order of their
+# selected ports, and centred within a lane slot under the span from C5 to X0/X1
+if {[layout_setting_exists $settings CSI8_LANE_SLOT]} {
+    set lane_slot [setting CSI8_LANE_SLOT]
+    set band_top [lindex [lsearch -index 0 -inline $regions south_band] 4]
+    set lane_xs {}
+    set above {}
+    foreach inst $cells {
+        if {![regexp {^u_mac_array\.gen_lane\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        dict lappend lane_xs $lane [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {[um [expr {([$box yMin] + [$box yMax]) / 2}]] > $band_top} {
+            dict incr above $lane
+        }
+    }
+    set lane_faults {}
+    set medians {}
+    foreach lane [lsort -integer [dict keys $lane_xs]] {
+        set xs [lsort -real [dict get $lane_xs $lane]]
+        set count [llength $xs]
+        if {[dict exists $above $lane]} {
+            lappend lane_faults [format "lane %d has %d of %d registers above the south band at %.1f um" $lane [dict get $above $lane] $count $band_top]
+        }
+        dict set medians $lane [expr {([lindex $xs [expr {($count - 1) / 2}]] + [lindex $xs [expr {$count / 2}]]) / 2.0}]
+    }
+    if {[lsort -integer [dict keys $medians]] ne {0 1 2 3 4 5 6 7}} {
+        lappend lane_faults "registers of lanes {[lsort -integer [dict keys $medians]]}, planned 0 to 7"
+        set middle_offset ""
+    } else {
+        for {set lane 1} {$lane < 8} {incr lane} {
+            if {[dict get $medians $lane] <= [dict get $medians [expr {$lane - 1}]]} {
+                lappend lane_faults [format "lane %d at %.1f um is not east of lane %d at %.1f um" \
+                    $lane [dict get $medians $lane] [expr {$lane - 1}] [dict get $medians [expr {$lane - 1}]]]
+            }
+        }
+        set span_west [um [[[dict get $banks 5] getBBox] xMin]]
+        set span_east [um [expr {max([[[dict get $narrow 0] getBBox] xMax], [[[dict get $narrow 1] getBBox] xMax])}]]
+        set span_centre [expr {($span_west + $span_east) / 2.0}]
+        set lanes_middle [expr {([dict get $medians 3] + [dict get $medians 4]) / 2.0}]
+        set middle_offset [expr {$lanes_middle - $span_centre}]
+        if {abs($middle_offset) > $lane_slot} {
+            lappend lane_faults [format "lanes' middle at %.1f um, %.1f um from the centre of C5 to X0/X1 at %.1f um, more than a lane slot of %s um" \
+                $lanes_middle $middle_offset $span_centre $lane_slot]
+        }
+    }
+    verdict lane_plan [expr {![llength $lane_faults]}] \
+        [expr {[llength $lane_faults] ? [some $lane_faults] :
+               [format "lanes 0 to 7 west to east at median x %s um, every register under the row at %.1f um, middle %+.1f um from the centre of C5 to X0/X1 (within %s um)" \
+                    [join [lmap lane {0 1 2 3 4 5 6 7} {format %.1f [dict get $medians $lane]}] " "] $band_top $middle_offset $lane_slot]}]
 }
 
 # Scan chains, traced from each scan_in through SI and QN to its scan_out

@@ -9,6 +9,7 @@ set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/conf
 source flow/netlist_query.tcl
 source [file join [file dirname [info script]] logic_regions.tcl]
 source [file join [file dirname [info script]] spare_groups.tcl]
+source [file join [file dirname [info script]] layout_settings.tcl]
 
 # Bounds: the distance from the specification's floorplan section, and the fabric's share of the
 # cell area around its planned 1.2 to 1.5%
@@ -16,21 +17,18 @@ set distance_limit 15.0
 set share_low 1.0
 set share_high 1.6
 
-set settings {}
-set config [open $config_file]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
+if {[catch {layout_settings_read $config_file} settings]} {
+    puts "spare check: FAIL $settings"
+    exit 1
 }
-close $config
 foreach name {CSI_REDUCED_HEIGHT CSI_CORE_MARGIN} {
-    if {![dict exists $settings $name]} {
-        puts "spare check: FAIL $name is not set in $config_file"
+    if {[catch {layout_setting $settings $name} value]} {
+        puts "spare check: FAIL $value in $config_file"
         exit 1
     }
+    set setting($name) $value
 }
-set core_top [expr {[dict get $settings CSI_REDUCED_HEIGHT] - [dict get $settings CSI_CORE_MARGIN]}]
+set core_top [expr {$setting(CSI_REDUCED_HEIGHT) - $setting(CSI_CORE_MARGIN)}]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

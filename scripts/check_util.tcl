@@ -5,22 +5,20 @@ if {![info exists ::env(LAYOUT)] || ![file exists $::env(LAYOUT)]} {
 }
 set layout $::env(LAYOUT)
 source [file join [file dirname [info script]] logic_regions.tcl]
+source [file join [file dirname [info script]] layout_settings.tcl]
 set config_file [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 
-# Layout settings
-set settings {}
-set config [open $config_file]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
+# Layout settings, with the files that they include
+if {[catch {layout_settings_read $config_file} settings]} {
+    puts "check_util FAIL $settings"
+    exit 1
 }
-close $config
-foreach name {CSI_CORE_MARGIN CSI_REDUCED_HEIGHT CSI_UTILIZATION_TARGET} {
-    if {![dict exists $settings $name]} {
-        puts "check_util FAIL $name is not set in $config_file"
+foreach name {CSI_CORE_MARGIN CSI_DIE_HEIGHT CSI_REDUCED_HEIGHT CSI_UTILIZATION_TARGET} {
+    if {[catch {layout_setting $settings $name} value]} {
+        puts "check_util FAIL $value in $config_file"
         exit 1
     }
+    set setting($name) $value
 }
 
 # Layout
@@ -49,12 +47,12 @@ proc um2 {dbu2} {
 # The outline's core is the die less the margin of the layout settings, because a DEF carries no
 # core. The target is set in the reduced outline, whose core both revisions share.
 set die [$block getDieArea]
-set margin [ord::microns_to_dbu [dict get $settings CSI_CORE_MARGIN]]
+set margin [ord::microns_to_dbu $setting(CSI_CORE_MARGIN)]
 set core_x0 [expr {[$die xMin] + $margin}]
 set core_y0 [expr {[$die yMin] + $margin}]
 set core_x1 [expr {[$die xMax] - $margin}]
 set core_y1 [expr {[$die yMax] - $margin}]
-set reduced_y1 [expr {[$die yMin] + [ord::microns_to_dbu [dict get $settings CSI_REDUCED_HEIGHT]] - $margin}]
+set reduced_y1 [expr {[$die yMin] + [ord::microns_to_dbu $setting(CSI_REDUCED_HEIGHT)] - $margin}]
 if {$reduced_y1 > $core_y1} {
     puts "check_util FAIL the die is lower than the reduced outline"
     exit 1
@@ -115,11 +113,13 @@ set placed_area [expr {$cell_area + $tap_area}]
 set free_area [expr {$core_area - $macro_area}]
 set reduced_free_area [expr {$reduced_area - $reduced_macro_area}]
 set utilization [expr {100.0 * $placed_area / $reduced_free_area}]
-set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : [dict get $settings CSI_UTILIZATION_TARGET]}]
+set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : $setting(CSI_UTILIZATION_TARGET)}]
 set passed [expr {$utilization >= $utilization_target}]
 incr failures [expr {!$passed}]
-puts [format "utilization_pct %.1f in the reduced outline, target at least %s %s (%.0f um2 of cells and taps over %.0f um2: core %.0f less macros %.0f)" \
-    $utilization $utilization_target [expr {$passed ? "ok" : "FAIL"}] $placed_area $reduced_free_area $reduced_area $reduced_macro_area]
+# Settings without a strip, such as csi8's, make the outline its own reduced outline
+set outline_name [expr {$setting(CSI_REDUCED_HEIGHT) < $setting(CSI_DIE_HEIGHT) ? "reduced outline" : "outline"}]
+puts [format "utilization_pct %.1f in the %s, target at least %s %s (%.0f um2 of cells and taps over %.0f um2: core %.0f less macros %.0f)" \
+    $utilization $outline_name $utilization_target [expr {$passed ? "ok" : "FAIL"}] $placed_area $reduced_free_area $reduced_area $reduced_macro_area]
 puts [format "utilization_outline_pct %.1f in this layout's own outline (%.0f um2 of core less %.0f of macros; %.0f um2 of taps counted in)" \
     [expr {100.0 * $placed_area / $free_area}] $core_area $macro_area $tap_area]
 

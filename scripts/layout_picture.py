@@ -59,7 +59,8 @@ UNIT_FANOUT_LIMIT = 48
 parser = argparse.ArgumentParser(description="Draw a DEF of csi_top as a small PNG.")
 parser.add_argument("def_file")
 parser.add_argument("png_file")
-parser.add_argument("--revision", choices=["base", "reduced"], default="base")
+parser.add_argument("--revision", choices=["base", "reduced", "csi8"], default="base",
+                    help="csi8 is the 8-lane derivative, whose outline has no strip")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--lef", action="append", default=[], help="extra LEF (the ASAP7 cell and SRAM LEFs are read anyway)")
 args = parser.parse_args()
@@ -320,7 +321,7 @@ for (group, edge), positions in spans.items():
         text(pin_text_shapes[group], group, middle, die_top + gap + line / 2, db.HAlign.HAlignCenter)
 
 # Title
-revision_name = "base outline" if args.revision == "base" else "reduced outline"
+revision_name = {"base": "base outline", "reduced": "reduced outline", "csi8": "csi8, 8 lanes"}[args.revision]
 title_y = die_top + tick + 6 * pixel + 2.2 * line
 text(text_shapes, f"{design_match.group(1)}, {revision_name}, die {die_width:g} x {die_height:g} um",
      die_left + die_width / 2, title_y, db.HAlign.HAlignCenter)
