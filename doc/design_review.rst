@@ -400,3 +400,40 @@ Findings
      - ``frozen`` of the four ECO 2 configurations (base_layers and layers
        V5 to M9); the routing stage's own shape comparison, with its planted
        copy; the revision proof of the ECO netlists (make eco2-revision)
+   * - CD-1
+     - The size check fails only above 1.5 times the cells setting, so a
+       setting of twice 82,383 (the first RTL at 8 lanes) lets through about
+       three times the netlist that the 3.1 RTL gives at 8 lanes.
+     - medium
+     - The locked setting is 160,000, twice the estimate of 80,000. The
+       specification takes csi8's first synthesis, 76,494 cells, as its
+       planned size, and a pending row says that the bar is looser than that.
+     - ``size`` of the csi8 run (runs/csi8_first_pass.rst), against the first
+       synthesis in runs/csi8_floorplan.rst
+   * - CD-2
+     - 7,119 cycles "at 8 lanes" was the 4-lane run scaled by 4 / 8, not an
+       8-lane measurement, and the margin to 7,500 is 200 to 250 cycles.
+     - low
+     - The 8-lane figure is csi8's own workload run, 7,234 cycles, and the
+       records give the 4-lane figure as 14,238 cycles with the goal's
+       scaling named.
+     - csi8's bench and goals (bench_report_latency_cycles at most 7,500,
+       bench_lanes at least 8) in ``make csi8-function`` and the csi8 run
+   * - CD-3
+     - A LANES-guarded change in rtl/ would redraw the mutants of the eight
+       3.1 configurations and could stop the ECO 2 patch from applying.
+     - medium
+     - rtl/ stays at 4025ed2. make applies eco/eco2.patch and csi8/csi8.patch
+       to a copy for csi8.
+     - the 3.1 base rebuilt from this tree to the release's final DEF
+       (runs/csi8_first_pass.rst); the 3.1 configurations' mutant draw in
+       the release 4.0 run
+   * - CD-4
+     - The east column cannot hold the quantizer, the delay selector and the
+       sequencer at 70%: about 2,600 um2 of cells against 2,390.
+     - low
+     - The quantizer stands under PROJ (a region of its own in global
+       placement) and the delay selector at the east end of the band and in
+       the east column.
+     - the floorplan check's region densities on csi8's trials and final
+       layout (east column 63.2% after the tree in trial 7)

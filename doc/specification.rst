@@ -365,7 +365,8 @@ quantize and send last layer, then about 21 words                 about 150
 total                                                             about 7,250
 ================= =============================================== =======
 
-With LANES = 4, as built, each lane serves two selected ports in turn and the
+csi8, the 8-lane derivative, measures 7,234 cycles for this report in its
+workload run. With LANES = 4, as built, each lane serves two selected ports in turn and the
 array passes take twice as long (about 14,100 cycles for this report), so the
 latency bound is held per lane, as report_latency_cycles x LANES / 8. Earlier layers' delay selections overlap the next layer's energy
 pass, and earlier layers' quantization overlaps the next layer's reprojection.
@@ -723,6 +724,87 @@ from clk_core ahead of the tree, which balances it like any register. It has
 no dont_touch, which would stop the tree builder, and it is in no chain. The
 spare check (``make check-spares``) holds the placed and final layouts to these
 rules.
+
+The 8-lane derivative csi8
+--------------------------
+
+csi8 is a second hard block with the same function, ports, pin sides and order,
+clocks, modes, port budgets and SRAMs, built with LANES = 8 for a modem that
+needs the latency bound itself rather than per lane. It runs at 1.0 GHz only
+and has no reduced revision. Its RTL is the released RTL with ECO 2 applied, so
+STATUS has the busy bit, and one more patch that sets LANES = 8 in csi_pkg
+(csi8/csi8.patch). make applies both to a copy, so rtl/ and the 4-lane layouts
+stay as they are. Its limits are signoff/csi8.limits.toml, which hold the
+latency directly: report_latency_cycles at most 7,500 and lanes at least 8.
+
+====================================== ============== ==============
+figure                                 csi (4 lanes)  csi8 (8 lanes)
+====================================== ============== ==============
+cells after synthesis (1.0 GHz flow)   62,727 at the  76,494
+                                       833 ps flow
+registers after synthesis              13,887         15,844
+worst report of the workload run       14,238 cycles  7,234 cycles
+die (um)                               333.288 x 133  338.256 x 135.54
+====================================== ============== ==============
+
+The planned size of csi8 is its first synthesis, 76,494 cells (79,997 when the
+units are kept as modules, which the count by unit needs; see the run record
+of csi8's floorplan). The locked cells setting of 160,000 is twice the plan's
+estimate of 80,000. The 7,234 cycles come from csi8's own workload run, 266
+under the bound. The 4-lane figure of 7,119 quoted in earlier records was the
+4-lane run scaled by 4 / 8, not a measurement at 8 lanes.
+
+Outline
+~~~~~~~
+
+The outline is fixed at 56% utilization from the cell area of a trial through
+scan insertion, clock tree and hold repair (trial 6, at the plan's estimated
+outline of 346.788 x 138.7 um). That trial had 14,399.6 um2 of standard cells
+and taps, fill and decap aside. The SRAMs take 19,112 um2, so the core needs
+14,399.6 / 0.56 + 19,112 = 44,826 um2. With the die 2.5 times as wide as tall
+and 1.08 um margins, (2.5 H - 2.16) (H - 2.16) = 44,826 gives H = 135.42 um.
+The core takes whole rows, so H becomes 2.16 um plus 494 rows, 135.54 um, and
+the width follows from the area on the site grid.
+
+=============================== ===================
+figure                          csi8
+=============================== ===================
+die (um)                        338.256 x 135.54
+die area (um2)                  45,847
+core (um)                       336.096 x 133.38
+core outside the SRAMs (um2)    25,716
+utilization at 14,399.6 um2     56.0%
+end columns (um)                36.396
+logic band under the row (um)   about 48.4
+=============================== ===================
+
+There is no strip, so the SRAM row stands against the core top with the core
+margin only, and the north pins land on the die edge over the end columns as
+in the base.
+
+Floorplan
+~~~~~~~~~
+
+The SRAM row, its order and its pin channels are those of the base. Capture,
+the register bridge and the registers sit in the west column, the quantizer
+under PROJ, the delay selector at the east end of the band and in the east
+column, and the sequencer in the east column. The eight lanes fill the band in
+the order of their selected ports, lane 0 furthest west, in slots of 24 um
+centred under the span from channel bank 5 to the narrow coefficient SRAMs.
+The DFT generator and the array's dump gather stand in a 14 um slot at their
+centre, so the coefficient word, the DFT weight and the energy gather each
+travel at most half the lanes' span from the middle.
+
+The slots are placement regions during global placement only. Every cell goes
+to the region of its unit: registers and other named cells by name, and the
+logic between them by the regions of most of its neighbours. The placer keeps
+all other cells out of a region, so the channel word's select logic and the
+operand fan-out could not reach the lanes while the regions stood, which left
+the channel word 1,024 ps short at global placement. After the first global
+placement the lane regions are removed and an incremental placement lets those
+cells in, with the lanes' order kept. The quantizer's region stays through that
+step, so that the east lanes keep out of the room under PROJ. The records of
+the trials give the figures.
 
 Revision history
 ----------------

@@ -48,7 +48,7 @@ IR drop                      3.60% VSS    limit 3%
 power (workload)             112.5 mW     83.4 mW of it the SRAMs
 cells (synthesis / placed)   63,946 / 78,969
 cell area                    11,907 um2
-report latency at 8 lanes    7,119 cycles limit 7,500
+report latency, 4 lanes      14,238 cyc.  limit 15,000 (7,500 x 8 / 4)
 mutants, coverage            90% / 100%,  lines 98.6%, branches 97.9%
 ============================ ============ =====================================
 

@@ -149,7 +149,9 @@ frozen, base_layers and V5 to M9 0 changes  0 changes     0 changes        0 cha
 ================================ ========== ============= ================ =====================
 
 Every configuration has 87,284 placed cells, 0 DRC violations, 28,310 excepted
-endpoints and a report latency of 7,119 cycles at 8 lanes. Power and IR drop
+endpoints and a worst report latency of 14,238 cycles at 4 lanes, which the
+locked goal scales to 7,119 (x 4 / 8). That is not an 8-lane measurement: the
+8-lane derivative csi8 measures 7,234 cycles. Power and IR drop
 rest on the SRAMs' typical-only views and the specification's SRAM powers, and
 are estimates.
 
