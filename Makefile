@@ -362,8 +362,10 @@ grades-bad:
 	sed 's/"seconds": 40/"seconds": 39/' design_fast.json > $(BUILD)/design_fast_bad.json
 	! python3 scripts/grade_design.py --check design.json $(BUILD)/design_fast_bad.json
 
-# What CI runs
-ci: model-test cases-check grades grades-bad function function-fast function-eco2 unit bench-assertions bench-assertions-bad lanes8 ci-flow
+# What CI runs: the parts that .ci/run lists, for csi and csi8, in groups side by side. csi8's own
+# bench runs the 8-lane workload, so lanes8 is left out.
+ci:
+	.ci/run
 
 # Own checks of what the sign-off command does not measure, on the final layout, each with its
 # planted faults
@@ -371,7 +373,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_V   = $(RESULTS)/6_final.v
 
-.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-util check-util-bad check-clock-tree check-spares-final
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad check-util check-util-bad check-clock-tree check-spares-final check-floorplan-final
 
 check-scan:
 	$(GATE_SIM_ENV) tools/scan_shift_sim.sh $(FINAL_ODB) $(BUILD)/scan_shift
@@ -393,6 +395,12 @@ check-util:
 # One of the planted faults is a layout without a clock tree, so they start from the placed DEF
 check-util-bad:
 	OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(RESULTS)/3_place.def $(BUILD)/util_faults
+
+# The floorplan targets on the final layout
+check-floorplan-final:
+	CONFIG=$(FLOW_CONFIG) FLOORPLAN_STAGE=final DEF_FILE=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan_final.txt 2>&1 || true
+	grep -E '^(ok|FAIL|note|floorplan)' $(BUILD)/reports/check_floorplan_final.txt
+	grep -q '^floorplan check: PASS' $(BUILD)/reports/check_floorplan_final.txt
 
 check-clock-tree:
 	CONFIG=$(FLOW_CONFIG) LAYOUT=$(FINAL_DEF) $(OPENROAD) -exit -no_init scripts/check_clock_tree.tcl

@@ -59,3 +59,17 @@ STAGE ?= 5_1_grt
 .PHONY: csi8-lane-paths
 csi8-lane-paths: csi8-source
 	$(CSI8) flow-run RUN_SCRIPT=scripts/lane_paths.tcl CSI_STAGE=$(STAGE)
+
+# Own checks of csi8's final layout: floorplan targets, utilization and SLVT, spares, clock tree,
+# scan shift through every chain and the four-state reset simulation
+CSI8_CHECKS = check-floorplan-final check-util check-spares-final check-clock-tree check-scan check-reset
+
+.PHONY: csi8-own-checks
+csi8-own-checks: csi8-source
+	@failed=""; \
+	for check in $(CSI8_CHECKS); do \
+	    echo "== csi8 $$check"; \
+	    $(CSI8) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== csi8 own checks, failed:$${failed:- none}"; \
+	test -z "$$failed"
