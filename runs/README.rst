@@ -126,6 +126,18 @@ release 3.1, ECO 2  3f01541    metal-only ECO,    +170.9 /   0          +7.1    
 on the reduced                 release sign-off:  +3.9
                                PASS at both
                                grades
+csi8 trial 1        see record clock tree, no     +15.5      0          +15.0   --       --    14,773
+                    (base      lane plan
+                    scripts)
+csi8 trial 3        see record clock tree,        -119.3     -11.6      +1.2    --       --    14,266
+                               lane regions
+csi8 trial 6        see record global route,      +26.1      0          +4.4    all free --    14,400
+                               346.8 x 138.7 um                                                (tree)
+csi8 trial 7        fd2982f    GDS, whole         +12.3      0          -1.3    all free 0     14,596
+                               sign-off: FAIL
+                               (hold, record)
+csi8 first pass     017db75    GDS, whole         +16.4      0          +3.8    all free 0     14,587
+(trial 8)                      sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -155,4 +167,6 @@ The records:
 * ``spares_3_1.rst``: release 3.1's base and reduced revision with the spare cell fabric
 * ``eco2.rst``: ECO 2, STATUS busy, as a metal-only change on both 3.1 layouts
 * ``release_3_1.rst``: release 3.1 of all eight configurations, ECO 2 included
+* ``csi8_floorplan.rst``: csi8's first synthesis, floorplan trials and outline
+* ``csi8_first_pass.rst``: csi8's first full pass, its sign-off run and own checks
 * ``signoff.csv``: the sign-off command's record of each level

@@ -6,7 +6,10 @@ csi8). This record covers its first synthesis, the floorplan trials that set
 the lanes' arrangement, and the outline fixed from them. Every trial ran the
 flow of its commit with the layout at 6 threads, through scan insertion, clock
 tree and hold repair, timed at SS with scan flops, clock gates, 5% OCV and the
-specification's uncertainty. Trials 6 and 7 went on through global routing.
+specification's uncertainty. Trials 6, 7 and 8 went on through global routing. Trials 1 to 6 ran from the
+working tree before commit f2ac97d, each with the settings that its row
+gives; f2ac97d holds trial 6's flow at the fixed outline, which is trial 7,
+and 017db75 holds trial 8's.
 
 First synthesis
 ---------------
@@ -55,27 +58,27 @@ The lanes take 40,232 cells and 5,758 um2, about half the design.
 Trials
 ------
 
-===== ================================ ========= ========== ======== ======== =========== ===========
-trial floorplan                        outline   placement  tree     tree     cell area   densities
-                                       (um)      WNS (ps)   WNS (ps) hold (ps) (um2)      band / W / E / PROJ
-===== ================================ ========= ========== ======== ======== =========== ===========
-1     base scripts, no lane plan       346.788 x --         +15.5    +15.0    14,772.7    60.8 / 49.1 / 54.0 / 45.9
+===== ================================ ========= ========== ======== ========= =========== ===========
+trial floorplan                        outline   placement  tree     tree      cell area   densities
+                                       (um)      WNS (ps)   WNS (ps) hold (ps) (um2)       band / W / E / PROJ
+===== ================================ ========= ========== ======== ========= =========== ===========
+1     base scripts, no lane plan       346.788 x --         +15.5    +15.0     14,772.7    60.8 / 49.1 / 54.0 / 45.9
                                        138.7
-2     regions of registers only        same      -379.6     flow     --       --          --
+2     regions of registers only        same      -379.6     flow     --        --          --
                                                             stopped
-3     regions of all cells, 24 um      same      -118.2     -119.3   +1.2     14,265.6    59.9 / 37.9 / 47.2 / 65.9
+3     regions of all cells, 24 um      same      -118.2     -119.3   +1.2      14,265.6    59.9 / 37.9 / 47.2 / 65.9
       slots
-4     as 3, 26 um slots, repair        same      -189.1     -201.2   +3.0     --          --
+4     as 3, 26 um slots, repair        same      -189.1     -201.2   +3.0      --          --
       within reach
-5     as 3, 26 um slots                same      -202.2     -192.3   +2.6     --          --
-6     as 3, with an incremental        same      +33.1      +12.5    +15.0    14,399.6    59.2 / 44.8 / 55.3 / 46.2
+5     as 3, 26 um slots                same      -202.2     -192.3   +2.6      --          --
+6     as 3, with an incremental        same      +33.1      +12.5    +15.0     14,399.6    59.2 / 44.8 / 55.3 / 46.2
       placement after the regions
-7     as 6, at the fixed outline       338.256 x +34.2      +18.5    +15.0    14,376.7    62.8 / 56.2 / 63.2 / 50.5
+7     as 6, at the fixed outline       338.256 x +34.2      +18.5    +15.0     14,376.7    62.8 / 56.2 / 63.2 / 50.5
                                        135.54
-8     as 7, the quantizer's region     same      +34.9      +5.6     +15.0    14,366.8    62.1 / 54.6 / 61.5 / 66.6
+8     as 7, the quantizer's region     same      +34.9      +5.6     +15.0     14,366.8    62.1 / 54.6 / 61.5 / 66.6
       kept through the incremental
       placement
-===== ================================ ========= ========== ======== ======== =========== ===========
+===== ================================ ========= ========== ======== ========= =========== ===========
 
 Trial 1 ran the base's scripts at the plan's estimated outline. It met
 the clock, but the lanes were not arranged at all. Each lane's registers spread
@@ -119,7 +122,7 @@ capacity by 314 tracks, all with free tracks, and 0.1% of the die above 100%.
 The tightest areas are horizontal edges at the top of the band, just under the
 channel banks (y 45 to 50 um, x 82 to 163 um), where the channel word and the
 coefficient word run along the lanes. The worst path of each lane through the
-three shared nets that the requirements name, and the channel word, on the
+three nets that fan out to or gather from every lane, and the channel word, on the
 global routes (``make csi8-lane-paths STAGE=5_1_grt``); "cycle" is the period
 less the slack:
 

@@ -15,6 +15,21 @@ csi,setup_slack_ns,0.170293
 csi,synth_cells,62712
 csi,timed_endpoints,73989
 csi,wire_length_um,703096
+csi8,bench_lanes,8
+csi8,bench_report_latency_cycles,7234
+csi8,cell_area_um2,14587.3
+csi8,core_area_um2,44828.5
+csi8,die_area_um2,45847.2
+csi8,excepted_endpoints,32230
+csi8,exceptions,14
+csi8,hold_slack_ns,0.003778
+csi8,max_delays_ns,15
+csi8,period_ns,1
+csi8,power_mw,82.1695
+csi8,setup_slack_ns,0.016382
+csi8,synth_cells,76479
+csi8,timed_endpoints,83780
+csi8,wire_length_um,829628
 csi_eco2,bench_lanes,4
 csi_eco2,bench_report_latency_cycles,14238
 csi_eco2,cell_area_um2,12562.6
