@@ -203,13 +203,16 @@ ECO2_PARTS     = eco2-source eco2-on-release eco2-base eco2-reduced signoff-pair
 SIGNOFF_PARTS  = gds pictures signoff-pair-base $(BASE_CHECKS) views-base check-views-base \
     views-base-fast check-views-base-fast reduced picture-reduced signoff-pair-reduced \
     $(REDUCED_CHECKS) views-reduced check-views-reduced views-reduced-fast check-views-reduced-fast \
-    $(ECO2_PARTS) bench-assertions bench-assertions-bad
+    $(ECO2_PARTS) bench-assertions bench-assertions-bad $(CSI8_PARTS)
+
+# csi8, the 8-lane derivative: its layout to GDS, its sign-off and its own checks (flow/csi8.mk)
+CSI8_PARTS = csi8-gds signoff-csi8 csi8-own-checks
 
 .PHONY: signoff signoff-base signoff-base-fast signoff-reduced signoff-reduced-fast views-base views-reduced check-views-base check-views-reduced \
     views-base-fast views-reduced-fast check-views-base-fast check-views-reduced-fast
 
 signoff:
-	rm -rf $(BUILD) $(REDUCED) build/eco/eco2 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config))
+	rm -rf $(BUILD) $(REDUCED) build/eco/eco2 build/csi8 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config))
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "== $$part ($$(date +%H:%M:%S))"; \
@@ -218,7 +221,7 @@ signoff:
 	echo "== make signoff: $$(echo $(SIGNOFF_PARTS) | wc -w) parts, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-SIGNOFF_CONFIGS = csi csi_fast csi_reduced csi_reduced_fast csi_eco2 csi_eco2_fast csi_reduced_eco2 csi_reduced_eco2_fast
+SIGNOFF_CONFIGS = csi csi_fast csi_reduced csi_reduced_fast csi_eco2 csi_eco2_fast csi_reduced_eco2 csi_reduced_eco2_fast csi8
 
 signoff-base:
 	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -231,6 +234,10 @@ signoff-reduced:
 
 signoff-reduced-fast:
 	signoff run signoff/csi_reduced_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-csi8
+signoff-csi8:
+	signoff run signoff/csi8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ECO 2, STATUS busy, a metal-only change on both revisions' final databases (eco/metal.mk)
 ECO2 = ECO_PATCH=eco/eco2.patch
