@@ -10,9 +10,15 @@ the sign-off run, unchanged. An earlier whole run on trial 7 is at the end.
 Layout
 ------
 
-Routing left no violation in the router's DRC report, and the flow's own
-timing at the finish stage was +11.5 ps setup with no negative slack. The
-picture is doc/layout_csi8.png (``make csi8-pictures``).
+Global routing left 503 gcell edges over their adjusted capacity by 531
+tracks, all with free tracks. Of the 546 gcells in the congestion report, 480
+are horizontal edges at x 30 to 60 um above the band: the east edge of the west
+column and the top of channel bank 0, where capture's write word runs east
+along the SRAM row to the ten banks. Only 31 lie at the top of the band under
+the row, where trial 6's peak was, and 20 in the rest of the band. Routing left
+no violation in the router's DRC report, and the flow's own timing at the
+finish stage was +11.5 ps setup with no negative slack. The picture is
+doc/layout_csi8.png (``make csi8-pictures``).
 
 Sign-off
 --------
@@ -69,6 +75,29 @@ The setup figure is a deep path inside the quantizer's key search, and the
 lanes' partial products are close behind it. The rtl check rests 2,068 of
 49,667 compare points on 20,000 random cycles (capture's cross terms), as for
 csi.
+
+Function at 8 lanes
+-------------------
+
+The bench ran in full on csi8's copy of the RTL (with ECO 2's busy run), and on
+the synthesized and final netlists from three random starts and from all ones.
+Every run ended ``BENCH PASS``:
+
+::
+
+    run/case=workload, configs, framing, reconfig, scale,portsum       BENCH PASS
+    run/test=stall, backpressure (seed 7), reset_traffic (2),
+        reset_phase (3), reset_bridge (4), commit_reset (5), busy (6)  BENCH PASS
+    FIGURE lanes 8
+    FIGURE report_latency_cycles 7234
+    goals: bench_report_latency_cycles 7234 (at most 7500), bench_lanes 8 (at least 8)
+
+Only the workload run prints the latency, and its worst report took 7,234
+cycles from the last beat to the last report word, 266 under the bound and 16
+under the plan's estimate of 7,250 to 7,300. The same workload on the 4-lane
+RTL built at LANES = 8 without ECO 2 (``make lanes8``) gives the same 7,234.
+csi8's mutant draw and coverage are in the table above; its four survivors,
+three of them caught by ``make csi8-unit``, are listed in signoff/pending.
 
 Energy per report
 -----------------
@@ -134,8 +163,10 @@ revision and applied ECO 2 to both. The four final DEFs equal those of the 3.1
 release (SHA-1): base 476ebf1da43f, reduced 1085c44d1070, ECO 2 on the base
 2e17b592f425, ECO 2 on the reduced 427fe3749161. Commits after fd2982f add
 csi8's files, the final-layout floorplan target and the CI arrangement, none
-of which the 3.1 layouts read. The 3.1 configurations' mutant draw was not run
-again; rtl/ is unchanged, so its text, which the draw follows, is the same.
+of which the 3.1 layouts read. The CI dry run of commit ec8f187 ran csi's
+mutant draw again (``signoff run signoff/csi.toml --only
+lock,design,bench,mutants,coverage``): 27 of 30 caught, with the same four
+survivors as before (runs/mutants.rst), so the draw did not move.
 
 Trial 7's whole run
 -------------------
