@@ -149,7 +149,7 @@ check-spares:
 	grep -q '^spare check: PASS' $(basename $(SPARE_DEF))_spares.txt
 
 check-spares-bad:
-	OPENROAD=$(OPENROAD) tests/cases/spare_faults/run.sh $(PLACED_DEF) $(BUILD)/spare_faults
+	CONFIG=$(FLOW_CONFIG) OPENROAD=$(OPENROAD) tests/cases/spare_faults/run.sh $(PLACED_DEF) $(BUILD)/spare_faults
 
 # Equivalence of the placed netlist with the RTL
 equivalence:
@@ -401,7 +401,7 @@ check-util:
 
 # One of the planted faults is a layout without a clock tree, so they start from the placed DEF
 check-util-bad:
-	OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(RESULTS)/3_place.def $(BUILD)/util_faults
+	CONFIG=$(FLOW_CONFIG) OPENROAD=$(OPENROAD) tests/cases/util_faults/run.sh $(RESULTS)/3_place.def $(BUILD)/util_faults
 
 # The floorplan targets on the final layout
 check-floorplan-final:

@@ -193,5 +193,11 @@ Not done
 
 - The hand-off views (LEF, Liberty, SPEF, SDC) of csi8 were not built.
 - No ECO and no closure work: the setup margin is 16.4 ps and hold 3.8 ps.
-- The spare planted-fault run (tests/cases/spare_faults) reads the base's
-  layout settings even when run for csi8; it caught all 7 faults in CI.
+- The planted-fault runs of the spare and utilization checks first read the
+  base's layout settings when run for csi8, and the utilization run's west
+  column fault (a third of the east column's cells moved west) left csi8's
+  west column at 66.2%, under the 70% it must exceed. Both now take the
+  design's settings, and the fault moves every second cell: csi8's west column
+  then reads 75.7% and the base's 83.0%, and ``make csi8-check-util-bad``,
+  ``make check-util-bad`` and ``make csi8-check-spares-bad`` catch every
+  planted fault.

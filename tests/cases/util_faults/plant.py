@@ -3,8 +3,8 @@
 slvt.def: two cells in five of RVT or LVT become SLVT, so about 40% of the cells are SLVT.
 truncated.def: the DEF stops in the middle of its components.
 ungated_sram.def: the projection buffer's SRAM clock pin is taken off its clock gate's net.
-west_column.def: every third placed cell of the east end column moves by the core's width less one
-column into the west end column, which then holds about 80% of its rows.
+west_column.def: every second placed cell of the east end column moves by the core's width less one
+column into the west end column, which then holds over 75% of its rows in both designs.
 """
 import os
 import re
@@ -58,7 +58,7 @@ def to_west(match):
     if x < core_right - column_width or y < row_bottom:
         return match.group(0)
     count += 1
-    if count % 3:
+    if count % 2:
         return match.group(0)
     return f"{match.group(1)}{x - shift} {y}{match.group(4)}"
 
@@ -67,4 +67,4 @@ body = placed_cell.sub(to_west, text[start:end])
 if count < 300:
     sys.exit(f"only {count} placed cells in the east end column of {placed}")
 open(os.path.join(out, "west_column.def"), "w").write(text[:start] + body + text[end:])
-print(f"slvt.def, truncated.def, ungated_sram.def and west_column.def ({count // 3} of {count} east column cells moved) from {placed}")
+print(f"slvt.def, truncated.def, ungated_sram.def and west_column.def ({count // 2} of {count} east column cells moved) from {placed}")
