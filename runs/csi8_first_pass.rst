@@ -15,7 +15,9 @@ tracks, all with free tracks. Of the 546 gcells in the congestion report, 480
 are horizontal edges at x 30 to 60 um above the band: the east edge of the west
 column and the top of channel bank 0, where capture's write word runs east
 along the SRAM row to the ten banks. Only 31 lie at the top of the band under
-the row, where trial 6's peak was, and 20 in the rest of the band. Routing left
+the row, where trial 6's peak was, and 20 in the rest of the band. A clean clone of
+commit 0ba2a15 rebuilt this layout with ``make csi8-gds`` to the same final
+DEF (SHA-1 eb669f276d38). Routing left
 no violation in the router's DRC report, and the flow's own timing at the
 finish stage was +11.5 ps setup with no negative slack. The picture is
 doc/layout_csi8.png (``make csi8-pictures``).
@@ -75,6 +77,30 @@ The setup figure is a deep path inside the quantizer's key search, and the
 lanes' partial products are close behind it. The rtl check rests 2,068 of
 49,667 compare points on 20,000 random cycles (capture's cross terms), as for
 csi.
+
+Worst paths at sign-off
+-----------------------
+
+scripts/timing_paths.tcl on the final DEF with the sign-off run's SS
+extraction, functional mode (``CSI_PACKAGE`` names the copy's csi_pkg):
+
+=====  ==========  =====================================  ==========================================
+rank   slack (ps)  start point                            end point
+=====  ==========  =====================================  ==========================================
+1      16.4        u_quant.sector_big[2]/QN               u_quant.key_near/D
+2      21.7        gen_lane[5].op_y_re[9]/QN              gen_lane[5].part_high[0][22]/D
+3      24.0        gen_lane[3].op_x_re[0]/QN              gen_lane[3].part_low[0][21]/D
+4      24.6        gen_lane[4].s1_project/QN              gen_lane[4].s2_re[32]/D
+5      24.9        u_quant.sector_big[3]/QN               u_quant.key_wide/D
+=====  ==========  =====================================  ==========================================
+
+The worst is limited by logic depth: of the 1,000 ps it spends 73.9 ps of
+clock-to-output, 838.0 ps in 29 cells (5 of them buffers), 2.7 ps of wire,
+56.8 ps of clock skew against the path and 12.2 ps of setup and uncertainty.
+The coefficient read into each lane's operands keeps 232.6 ps (lane 0, the
+farthest) to 447.2 ps (lane 5) of slack, so the farthest lane uses 767 ps of
+its cycle against the plan's 640 ps, and each lane's accumulate loop keeps
+123.9 to 195.7 ps.
 
 Function at 8 lanes
 -------------------

@@ -520,9 +520,11 @@ if {[string match func* $mode]} {
     }
 
     # Lanes, their operand and accumulator registers, and the coefficient SRAMs
-    set package [open $root/rtl/csi_pkg.sv]
+    # csi8 reads its own copy of the package (CSI_PACKAGE=build/csi8/source/rtl/csi_pkg.sv)
+    set package_file [expr {[info exists ::env(CSI_PACKAGE)] ? $::env(CSI_PACKAGE) : "$root/rtl/csi_pkg.sv"}]
+    set package [open $package_file]
     if {![regexp {localparam\s+int\s+LANES\s*=\s*(\d+)\s*;} [read $package] -> lanes]} {
-        fail "$session: no LANES in rtl/csi_pkg.sv"
+        fail "$session: no LANES in $package_file"
     }
     close $package
     set coefficient_srams {}
