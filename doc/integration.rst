@@ -277,9 +277,11 @@ scan_out, shift      5,369.6 5,528.3 5,613.6 146.4   94.8    67.1
 
 The tightest was the setup of rpt_ready at SS, through to the report
 sequencer's head register. The est_ready and rpt_valid outputs were worst from
-the core reset synchronizer, which gated them up to release 2.0. Release 3.0
-gates them from the flops beside their pins (see Resets) and makes rpt_ready
-the last select in front of each head flop, so those rows do not carry over.
+the core reset synchronizer, which gated both up to release 2.0. Release 3.0
+gates rpt_valid from a flop beside its pins (see Resets) and makes rpt_ready
+the last select in front of each head flop, so the rows of those two do not
+carry over. The est_ready row still starts at the synchronizer, whose output
+still gates est_ready.
 
 In release 1.0's reduced revision the worst setup (+32.1 ps at SS) and hold
 (+10.3 ps at FF) are those of the base. Only the north pins' nets were routed

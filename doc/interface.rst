@@ -42,8 +42,9 @@ Estimate stream
 
 A beat transfers at a rising clk_core edge with est_valid and est_ready high.
 est_data, est_last and est_valid must hold while est_valid is high and
-est_ready is low. est_ready may be low in any cycle (see the flow-control rules
-in :doc:`specification`), and it is always low while the core is in reset. It
+est_ready is low. Capture holds est_ready low only in the three cases of
+:doc:`specification`, Flow control and cycle budget, and it is always low while
+the core is in reset. It
 can first be high in the cycle after the core reset synchronizer releases, so a
 beat held at the port while rst_core_n rises transfers at the third clk_core
 edge after the rise. The first beat after a core reset, and the first beat
@@ -55,8 +56,8 @@ Report stream
 -------------
 
 A word transfers at a rising clk_core edge with rpt_valid and rpt_ready high.
-rpt_data, rpt_first and rpt_last hold while rpt_valid is high and rpt_ready is
-low. rpt_valid is low while the core is in reset, even before the first clock
+rpt_valid, rpt_data, rpt_first and rpt_last hold while rpt_valid is high and
+rpt_ready is low, unless a core reset cuts the report. rpt_valid is low while the core is in reset, even before the first clock
 edge, and can first be high two cycles after the core reset synchronizer
 releases. It is gated in reset by a flop of its own beside its pins (see Clocks
 and resets in :doc:`specification`). A core reset can cut a
@@ -64,7 +65,9 @@ report. The encoder must discard any unfinished report when it sees rpt_first,
 which marks the first word of every report.
 
 Words are filled from bit 0 upward, and a field that does not fit the rest of a
-word continues at bit 0 of the next. Every layer starts on a new word, and the
+word continues at bit 0 of the next. A field is placed from its bit 0 upward,
+so a split field's low bits end the word and its high bits start the next. Bit
+n of the bitmap is the field's bit n. Every layer starts on a new word, and the
 last word of each layer is padded with zeros.
 
 Header word
@@ -117,7 +120,8 @@ and unused bits read 0.
 address name            access fields
 ======= =============== ====== ===========================================
 0x00    ID              RO     0x4353_4901
-0x01    COMMIT          WO     write with bit 0 set commits the shadow set
+0x01    COMMIT          WO     write with bit 0 set commits the shadow set;
+                               reads 0
 0x02    STATUS          R/W1C  0 commit_error, 1 frame_error,
                                2 unconfigured (sticky, write 1 to clear);
                                8 configured (read only); 9 busy (read

@@ -371,7 +371,7 @@ array passes take twice as long (about 14,100 cycles for this report), so the
 latency bound is held per lane, as report_latency_cycles x LANES / 8. Earlier layers' delay selections overlap the next layer's energy
 pass, and earlier layers' quantization overlaps the next layer's reprojection.
 
-Capture holds ``est_ready`` low in three cases:
+Capture holds ``est_ready`` low only in these three cases:
 
 * from a report's last beat until that report has been handed to the array or
   dropped, so the port sums are read before the next report restarts them;
@@ -380,8 +380,8 @@ Capture holds ``est_ready`` low in three cases:
   started unconfigured never waits);
 * while the core is in reset.
 
-So every report leaves within 7,500 cycles (8 lanes) of its last beat at any
-arrival rate, est_valid held high included, and the array finishes one report
+So every rank-4, 32-port report leaves within 7,500 cycles (8 lanes) of its
+last beat at any arrival rate, est_valid held high included, and the array finishes one report
 about every 7,100 cycles. The latency is counted from the edge that accepts the
 beat with est_last to the edge that accepts the word with rpt_last, with
 rpt_ready held high. The bound is stated at 8 lanes, so a 4-lane build is held
@@ -557,8 +557,12 @@ register's value before the write.
 A request executes at the fourth clk_core edge after the clk_cfg edge that
 registers cfg_req: two edges through the synchronizer, one that takes the held
 fields and one that executes. Where the synchronizer resolves late it is one
-edge later. A read returns the state from before that edge's events. A request
-takes about 3 clk_cfg plus 4 clk_core cycles to its acknowledge.
+edge later. A request that runs again after a core reset executes at the
+fourth clk_core edge after the core synchronizer releases. A read returns the
+state from before that edge's events. cfg_ack rises at the third clk_cfg edge
+after the execution edge, one edge later where a synchronizer resolves late. A
+request is acknowledged only while clk_core runs, so one made while it is
+stopped completes when it runs again.
 
 Units
 -----
