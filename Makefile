@@ -57,6 +57,25 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(filter-out +incdir+%,$(shell cat $(RTL_LIST) 2>/
 
 synth: $(SYNTH_NETLIST)
 
+# The bench of the RTL: STATUS bit 9 (busy) is set while a report is in the block, where the locked
+# bench expects 0, so every run takes the locked bench with the busy run added (tb/busy_run.patch)
+# from a copy. The RTL stays in rtl/.
+BENCH        = build/bench
+BENCH_DESIGN = $(BENCH)/design.json
+
+$(BENCH_DESIGN): tb/busy_run.patch tb/csi_tb.sv design.json scripts/grade_design.py
+	rm -rf $(BENCH)
+	mkdir -p $(BENCH)/source
+	cp -r tb design.json $(BENCH)/source/
+	patch -p1 -s -d $(BENCH)/source < tb/busy_run.patch
+	python3 -c 'import json; design = json.load(open("$(BENCH)/source/design.json")); \
+	    design["bench"]["files"] = ["$(BENCH)/source/" + path for path in design["bench"]["files"]]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+	python3 scripts/grade_design.py $@ $(BENCH)/design_fast.json
+
+.PHONY: bench-source
+bench-source: $(BENCH_DESIGN)
+
 # Cells by unit, for the records: a second synthesis with the units kept as modules. The layout
 # never takes this netlist.
 UNITS = csi_capture csi_chan_buf csi_port_sel csi_mac_array csi_lane csi_dft_weight csi_delay_sel \
@@ -156,7 +175,7 @@ equivalence:
 	$(EQUIVALENCE) $(RTL_LIST) $(SYNTH_NETLIST) $(RESULTS)/3_place.v $(BUILD)/synth/stages $(BUILD)/equivalence
 
 # Constraints and taps on the placed design
-early:
+early: $(BENCH_DESIGN)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
 # Layout pictures: the placed design in CI, and the final layout of each revision for doc/
@@ -170,9 +189,9 @@ pictures:
 
 # Sign-off of both revisions at both speed grades: the base from a clean tree to GDS and its
 # sign-off, then the reduced revision from that fresh base database (its stage starts from the
-# base's sign-off extraction), then the views of each, then ECO 2 on both. Every part runs whatever
-# failed before it, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--release
-# gives the release run.
+# base's sign-off extraction), then the views of each, then csi8. Every part runs whatever failed
+# before it, and the target fails at the end if any part failed. SIGNOFF_FLAGS=--release gives the
+# release run.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -196,14 +215,10 @@ signoff-pair-%:
 BASE_CHECKS    = check-floorplan check-util check-clock-tree check-scan check-reset check-spares-final
 REDUCED_CHECKS = check-revision check-revision-bad equivalence-revision equivalence-revision-bad \
     check-util-reduced check-clock-tree-reduced check-scan-reduced check-reset-reduced check-spares-reduced
-ECO2_CHECKS    = equivalence clock-tree scan reset
-ECO2_PARTS     = eco2-source eco2-on-release eco2-base eco2-reduced signoff-pair-eco2 \
-    signoff-pair-reduced-eco2 $(foreach check,$(ECO2_CHECKS),eco2-base-$(check) eco2-reduced-$(check)) \
-    eco2-base-equivalence-bad eco2-revision bench-assertions-eco2
 SIGNOFF_PARTS  = gds pictures signoff-pair-base $(BASE_CHECKS) views-base check-views-base \
     views-base-fast check-views-base-fast reduced picture-reduced signoff-pair-reduced \
     $(REDUCED_CHECKS) views-reduced check-views-reduced views-reduced-fast check-views-reduced-fast \
-    $(ECO2_PARTS) bench-assertions bench-assertions-bad $(CSI8_PARTS)
+    bench-assertions bench-assertions-bad $(CSI8_PARTS)
 
 # csi8, the 8-lane derivative: its layout to GDS, its sign-off and its own checks (flow/csi8.mk)
 CSI8_PARTS = csi8-gds signoff-csi8 csi8-own-checks
@@ -212,7 +227,7 @@ CSI8_PARTS = csi8-gds signoff-csi8 csi8-own-checks
     views-base-fast views-reduced-fast check-views-base-fast check-views-reduced-fast
 
 signoff:
-	rm -rf $(BUILD) $(REDUCED) build/eco/eco2 build/csi8 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config))
+	rm -rf $(BUILD) $(REDUCED) $(BENCH) build/csi8 $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config))
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
 	    echo "== $$part ($$(date +%H:%M:%S))"; \
@@ -221,65 +236,23 @@ signoff:
 	echo "== make signoff: $$(echo $(SIGNOFF_PARTS) | wc -w) parts, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-SIGNOFF_CONFIGS = csi csi_fast csi_reduced csi_reduced_fast csi_eco2 csi_eco2_fast csi_reduced_eco2 csi_reduced_eco2_fast csi8
+SIGNOFF_CONFIGS = csi csi_fast csi_reduced csi_reduced_fast csi8
 
-signoff-base:
+signoff-base: $(BENCH_DESIGN)
 	signoff run signoff/csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-base-fast:
+signoff-base-fast: $(BENCH_DESIGN)
 	signoff run signoff/csi_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-reduced:
+signoff-reduced: $(BENCH_DESIGN)
 	signoff run signoff/csi_reduced.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-reduced-fast:
+signoff-reduced-fast: $(BENCH_DESIGN)
 	signoff run signoff/csi_reduced_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-csi8
 signoff-csi8:
 	signoff run signoff/csi8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-# ECO 2, STATUS busy, a metal-only change on both revisions' final databases (eco/metal.mk)
-ECO2 = ECO_PATCH=eco/eco2.patch
-
-.PHONY: eco2-source eco2-on-release eco2-base eco2-reduced eco2-revision signoff-eco2 signoff-eco2-fast \
-    signoff-reduced-eco2 signoff-reduced-eco2-fast bench-assertions-eco2
-
-eco2-source:
-	$(MAKE) --no-print-directory eco-source eco-source-fast eco-synth $(ECO2)
-
-eco2-on-release:
-	tests/cases/eco2_on_release/run.sh $(BUILD)/eco2_on_release
-
-eco2-base:
-	$(MAKE) --no-print-directory eco-metal $(ECO2) ECO_REVISION=csi
-
-eco2-reduced:
-	$(MAKE) --no-print-directory eco-metal $(ECO2) ECO_REVISION=csi_reduced
-
-eco2-base-%:
-	$(MAKE) --no-print-directory eco-metal-$* $(ECO2) ECO_REVISION=csi
-
-eco2-reduced-%:
-	$(MAKE) --no-print-directory eco-metal-$* $(ECO2) ECO_REVISION=csi_reduced
-
-eco2-revision:
-	$(MAKE) --no-print-directory eco-metal-revision $(ECO2)
-
-signoff-eco2:
-	signoff run signoff/csi_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco2-fast:
-	signoff run signoff/csi_eco2_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-reduced-eco2:
-	signoff run signoff/csi_reduced_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-reduced-eco2-fast:
-	signoff run signoff/csi_reduced_eco2_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-bench-assertions-eco2:
-	scripts/bench_assertions.sh build/eco/eco2/design.json build/eco/eco2/bench_assertions
 
 views-base:
 	$(MAKE) --no-print-directory views REVISION=csi
@@ -326,17 +299,11 @@ cases-check:
 	test -n "$$(ls $(BUILD)/cases)"
 	for case in $$(ls $(BUILD)/cases); do diff -r $(BUILD)/cases/$$case tests/cases/$$case || exit 1; done
 
-function:
+function: $(BENCH_DESIGN)
 	signoff run signoff/csi.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff_function
 
-# The ECO 2 bench, with its busy run, on the patched copy
-.PHONY: function-eco2
-function-eco2:
-	$(MAKE) --no-print-directory eco-source ECO_PATCH=eco/eco2.patch
-	signoff run signoff/csi_eco2.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_eco2
-
 # The bench at the 1.2 GHz grade's period
-function-fast:
+function-fast: $(BENCH_DESIGN)
 	signoff run signoff/csi_fast.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff_function_fast
 
 lanes8:
@@ -345,10 +312,10 @@ lanes8:
 # The bench with the RTL's assertions evaluated, and on a planted violation, where it must fail
 .PHONY: bench-assertions bench-assertions-bad
 
-bench-assertions:
-	scripts/bench_assertions.sh design.json $(BUILD)/bench_assertions
+bench-assertions: $(BENCH_DESIGN)
+	scripts/bench_assertions.sh $(BENCH_DESIGN) $(BUILD)/bench_assertions
 
-bench-assertions-bad:
+bench-assertions-bad: $(BENCH_DESIGN)
 	tests/cases/assertion_fault/run.sh $(BUILD)/assertion_fault
 
 # Unit benches, among them those that catch the mutants the top-level bench cannot reach

@@ -513,16 +513,14 @@ cell list, so both revisions use the same spares. ``make eco-metal-equivalence``
 proves the ECO netlist against the patched RTL and against the start netlist
 with the moved loads put back, ``eco-metal-revision`` the reduced ECO netlist
 against the base's, and ``eco-metal-scan``, ``-reset`` and ``-clock-tree`` run
-the own checks. ECO 2 is run that way by ``make signoff``
-(runs/eco2.rst), and the release 3.1 run signed off its four configurations
-(runs/release_3_1.rst).
+the own checks. ECO 2 (STATUS busy) was made that way on the release 3.1
+layouts, and runs at commit 3f01541 (runs/eco2.rst, runs/release_3_1.rst).
+busy is now in rtl/, so make no longer runs ECO 2.
 
 Busy flag
 ---------
 
-Only the ECO 2 builds (csi_eco2, csi_eco2_fast, csi_reduced_eco2 and
-csi_reduced_eco2_fast) have STATUS bit 9, ``busy``. The release 3.1 base
-builds read 0 there. Before the chip stops clk_core or asserts rst_core_n,
+STATUS bit 9 is ``busy``. Before the chip stops clk_core or asserts rst_core_n,
 software stops the estimate stream, then polls STATUS until busy reads 0. A
 read result is some clk_cfg cycles old, and a beat accepted meanwhile would
 start a report, so the stream must stop first. If busy still reads 1 after the

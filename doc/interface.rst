@@ -125,7 +125,7 @@ address name            access fields
 0x02    STATUS          R/W1C  0 commit_error, 1 frame_error,
                                2 unconfigured (sticky, write 1 to clear);
                                8 configured (read only); 9 busy (read
-                               only, ECO 2 builds only, else 0)
+                               only)
 0x03    COUNT           RO     15:0 reports sent, 31:16 reports dropped or
                                discarded (both wrap)
 0x04    SHAPE           RW     5:0 P, 13:8 N3, 18:16 L, 22:20 d, 26:24 R

@@ -299,10 +299,7 @@ Two sequences show the rule at work.
 Busy flag
 ~~~~~~~~~
 
-The ECO 2 builds of release 3.1 (csi_eco2, csi_eco2_fast, csi_reduced_eco2 and
-csi_reduced_eco2_fast) add STATUS bit 9, ``busy``. In the release 3.1 base
-builds the bit is unused and reads 0. busy is 1 while any report is in the
-block. A report enters at the edge that accepts its first beat and leaves at the
+STATUS bit 9, ``busy``, is 1 while any report is in the block. A report enters at the edge that accepts its first beat and leaves at the
 edge that accepts its last report word, or, if it is dropped or discarded, at
 the edge that accepts its ``est_last``. Up to three reports can be in the block
 at once, one in each context, and one report holds both the array and the send
@@ -735,10 +732,8 @@ The 8-lane derivative csi8
 csi8 is a second hard block with the same function, ports, pin sides and order,
 clocks, modes, port budgets and SRAMs, built with LANES = 8 for a modem that
 needs the latency bound itself rather than per lane. It runs at 1.0 GHz only
-and has no reduced revision. Its RTL is the released RTL with ECO 2 applied, so
-STATUS has the busy bit, and one more patch that sets LANES = 8 in csi_pkg
-(csi8/csi8.patch). make applies both to a copy, so rtl/ and the 4-lane layouts
-stay as they are. Its limits are signoff/csi8.limits.toml, which hold the
+and has no reduced revision. Its RTL is rtl/ with one patch that sets
+LANES = 8 in csi_pkg (csi8/csi8.patch), which make applies to a copy. Its limits are signoff/csi8.limits.toml, which hold the
 latency directly: report_latency_cycles at most 7,500 and lanes at least 8.
 
 ====================================== ============== ==============

@@ -6,7 +6,7 @@
 CSI8_BUILD   = build/csi8
 CSI8_SOURCE  = $(CSI8_BUILD)/source
 CSI8_DESIGN  = $(CSI8_BUILD)/design.json
-CSI8_PATCHES = eco/eco2.patch csi8/csi8.patch
+CSI8_PATCHES = tb/busy_run.patch csi8/csi8.patch
 
 # Patched copy of the RTL, bench, model and design file
 $(CSI8_SOURCE)/patched: $(CSI8_PATCHES) design.json $(wildcard rtl/*.sv rtl/*.svh) tb/csi_tb.sv $(wildcard model/*.py)

@@ -28,6 +28,7 @@ STATUS_COMMIT_ERROR = 1 << 0
 STATUS_FRAME_ERROR = 1 << 1
 STATUS_UNCONFIGURED = 1 << 2
 STATUS_CONFIGURED = 1 << 8
+STATUS_BUSY = 1 << 9
 
 # Stimulus record opcodes
 OP_END = 0x00
@@ -661,10 +662,17 @@ class Block:
 
     Events are applied in the order of the edges that execute them. A
     commit executed at the edge that accepts a report's first beat is
-    applied after that beat, so the report gets the old set.
+    applied after that beat, so the report gets the old set. A read
+    executed at the edge of a beat or a last word is applied before them,
+    so it returns the state before that edge.
+
+    With busy_bit the block models an ECO 2 build, in which STATUS bit 9
+    (busy) is 1 while a report is in the block. Other builds read 0 there,
+    and the cases are written without it, because every build plays them.
     """
 
-    def __init__(self):
+    def __init__(self, busy_bit=False):
+        self.busy_bit = busy_bit
         self.reports = []
         self.dropped = []
         self.reset()
@@ -685,6 +693,12 @@ class Block:
         self.context = None
         self.beat_count = 0
         self.captured = []
+        self.pending = 0
+
+    @property
+    def busy(self):
+        """A report is in capture, or kept and not yet sent to its last word."""
+        return self.capturing or self.pending > 0
 
     # register port
 
@@ -720,7 +734,9 @@ class Block:
         if addr == ADDR_ID:
             return ID_VALUE
         if addr == ADDR_STATUS:
-            return self.status | (STATUS_CONFIGURED if self.configured else 0)
+            busy = STATUS_BUSY if self.busy_bit and self.busy else 0
+            return (self.status | busy
+                    | (STATUS_CONFIGURED if self.configured else 0))
         if addr == ADDR_COUNT:
             return (self.sent & 0xFFFF) | (self.drop_count & 0xFFFF) << 16
         if addr == ADDR_SHAPE:
@@ -772,7 +788,15 @@ class Block:
         # Counted as sent at once; a case waits for the words before it
         # reads COUNT
         self.sent += 1
+        self.pending += 1
         return report
+
+    # report stream
+
+    def last_word(self):
+        """The last word of the oldest kept report is accepted."""
+        assert self.pending > 0, "last word with no kept report in the block"
+        self.pending -= 1
 
 
 # Case files

@@ -237,6 +237,94 @@ def test_commit_needs_every_shadow_register_written():
                                                  | model.STATUS_CONFIGURED)
 
 
+BUSY_CONFIG = Config(P=4, N3=1, L=2, d=2, R=2, M=1, W=1, K0=2)
+
+
+def busy_of(block):
+    return block.read(model.ADDR_STATUS) & model.STATUS_BUSY
+
+
+def send_beats(block, count, last=True):
+    for index in range(count):
+        block.beat(index, last and index == count - 1)
+
+
+def configured_block():
+    block = model.Block(busy_bit=True)
+    write_shadow_set(block, shape=BUSY_CONFIG.shape_word(),
+                     select=BUSY_CONFIG.select_word())
+    block.write(model.ADDR_COMMIT, 1)
+    assert block.read(model.ADDR_STATUS) == model.STATUS_CONFIGURED
+    return block
+
+
+def test_busy_through_a_report():
+    block = configured_block()
+    block.beat(0, False)
+    assert busy_of(block)
+    send_beats(block, 3)
+    assert len(block.reports) == 1 and busy_of(block)
+    block.last_word()
+    assert not busy_of(block)
+    assert block.read(model.ADDR_STATUS) == model.STATUS_CONFIGURED
+
+
+def test_busy_leaves_with_a_dropped_or_discarded_report():
+    block = model.Block(busy_bit=True)
+    block.beat(0, False)
+    assert busy_of(block)
+    block.beat(0, True)
+    assert not busy_of(block)
+    assert block.read(model.ADDR_STATUS) == model.STATUS_UNCONFIGURED
+
+    block = configured_block()
+    send_beats(block, 2, last=False)
+    assert busy_of(block)
+    block.beat(0, True)
+    assert not busy_of(block) and block.reports == []
+
+    # One beat enters and leaves at once
+    block.beat(0, True)
+    assert not busy_of(block)
+    assert block.read(model.ADDR_COUNT) == 2 << 16
+
+
+def test_busy_with_three_reports_inside():
+    block = configured_block()
+    send_beats(block, 4)
+    send_beats(block, 4)
+    send_beats(block, 2, last=False)
+    assert block.pending == 2 and busy_of(block)
+    block.last_word()
+    assert busy_of(block)
+    block.last_word()
+    assert busy_of(block)
+    send_beats(block, 2)
+    assert busy_of(block)
+    block.last_word()
+    assert not busy_of(block)
+
+    # A last word and a first beat at one edge keep the block busy
+    send_beats(block, 4)
+    block.last_word()
+    block.beat(0, False)
+    assert busy_of(block)
+
+
+def test_busy_cleared_by_core_reset_only():
+    block = configured_block()
+    send_beats(block, 4)
+    send_beats(block, 2, last=False)
+    assert busy_of(block)
+    block.reset()
+    assert block.read(model.ADDR_STATUS) == 0
+
+    # Builds without the bit read 0 there in any state
+    block = model.Block()
+    block.beat(0, False)
+    assert block.busy and not busy_of(block)
+
+
 def within_one_step(a, b):
     assert a.m == b.m and a.s == b.s and a.o == b.o
     for qa, qb in zip(a.quant, b.quant):

@@ -43,7 +43,10 @@ module csi_capture
   // Status events
   output logic           frame_error,
   output logic           unconfigured,
-  output logic           dropped
+  output logic           dropped,
+
+  // Report held, from its first beat until it is handed over or dropped
+  output logic           busy
 );
 
   // Framing state
@@ -109,6 +112,7 @@ module csi_capture
   end
 
   assign est_ready = ready_q;
+  assign busy = in_report | waiting;
 
   // Beat position
   always_ff @(posedge clk) begin

@@ -25,6 +25,11 @@ module csi_regs
   input  logic         dropped,
   input  logic         sent,
 
+  // Report contexts
+  input  logic         capture_busy,
+  input  logic         array_idle,
+  input  logic         send_valid,
+
   // Active set
   output csi_config_t  active_config,
   output csi_weights_t active_weights,
@@ -289,6 +294,13 @@ module csi_regs
     end
   end
 
+  // Busy flag
+  // The send context stays valid in the cycle after the edge that accepts its last word, the
+  // cycle in which sent is high, so sent masks it from that edge on.
+  logic busy;
+
+  assign busy = capture_busy | ~array_idle | send_valid & ~sent;
+
   // Read data
   logic [31:0] shadow_shape;
   logic [31:0] shadow_select;
@@ -311,7 +323,7 @@ module csi_regs
     end else begin
       case (command_addr)
         ADDR_ID:            read_value = ID_VALUE;
-        ADDR_STATUS:        read_value = {23'd0, configured, 5'd0, status};
+        ADDR_STATUS:        read_value = {22'd0, busy, configured, 5'd0, status};
         ADDR_COUNT:         read_value = {dropped_count, sent_count};
         ADDR_SHAPE:         read_value = shadow_shape;
         ADDR_SELECT:        read_value = shadow_select;

@@ -75,6 +75,9 @@ module csi_top
   logic         unconfigured;
   logic         dropped;
   logic         sent;
+  logic         capture_busy;
+  logic         job_ready;
+  logic         send_valid;
 
   csi_config_t  active_config;
   csi_weights_t active_weights;
@@ -112,6 +115,9 @@ module csi_top
     .unconfigured   (unconfigured),
     .dropped        (dropped),
     .sent           (sent),
+    .capture_busy   (capture_busy),
+    .array_idle     (job_ready),
+    .send_valid     (send_valid),
     .active_config  (active_config),
     .active_weights (active_weights),
     .configured     (configured)
@@ -128,7 +134,6 @@ module csi_top
   logic [39:0]    pair_sum;
 
   logic           job_valid;
-  logic           job_ready;
   csi_config_t    job_config;
   csi_weights_t   job_weights;
   logic           job_half;
@@ -162,7 +167,8 @@ module csi_top
     .job_half       (job_half),
     .frame_error    (frame_error),
     .unconfigured   (unconfigured),
-    .dropped        (dropped)
+    .dropped        (dropped),
+    .busy           (capture_busy)
   );
 
   csi_port_sel u_port_sel (
@@ -206,7 +212,6 @@ module csi_top
   csi_port_list_t array_ports;
   logic           array_half;
 
-  logic           send_valid;
   csi_config_t    send_config;
   logic [3:0]     send_offset;
   csi_starts_t    send_starts;

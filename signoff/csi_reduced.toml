@@ -1,5 +1,5 @@
 include = ["signoff/csi.limits.toml", "signoff/csi_common.toml", "signoff/csi_revision.toml"]
-design = "design.json"
+design = "build/bench/design.json"
 
 # Functional mode at 1.0 GHz, then scan shift
 [[mode]]

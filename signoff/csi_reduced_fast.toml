@@ -1,5 +1,5 @@
 include = ["signoff/csi_fast.limits.toml", "signoff/csi_common.toml", "signoff/csi_revision.toml"]
-design = "design_fast.json"
+design = "build/bench/design_fast.json"
 
 # Functional mode at 1.2 GHz, then scan shift
 [[mode]]

@@ -10,7 +10,11 @@ mkdir -p "$out"
 cp -r "$root/rtl" "$out/rtl"
 patch -s -d "$out" -p1 < "$here/read_half.patch" || { echo "FAIL: the fault does not apply"; exit 1; }
 
-python3 - "$root/design.json" "$out" <<'PY' || exit 1
+# The design file of the bench copy, which make bench-source writes
+bench_design="$root/build/bench/design.json"
+[ -f "$bench_design" ] || { echo "FAIL: no $bench_design (make bench-source)"; exit 1; }
+
+python3 - "$bench_design" "$out" <<'PY' || exit 1
 import json
 import sys
 
