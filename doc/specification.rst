@@ -813,4 +813,8 @@ Release 2.0 gates the SRAM clocks and the clocks of the wide registers that
 load rarely, to lower power at the workload. Release 3.0 adds the 1.2 GHz
 grade on the same outlines. It adds a port gate beside the report pins, enables the capture context's gate from registers, and makes
 rpt_ready the last select in front of the report head. No port behaviour
-changes.
+changes. Release 3.1 adds the spare cells, and STATUS busy as ECO 2 on its
+layouts. The layouts after it take busy into rtl/, and cfg_ack no longer
+shows again after a core reset once cfg_req has fallen. A STATUS or COUNT read,
+or a clear, that executes one clk_core edge after a report event now sees that
+event.

@@ -107,8 +107,21 @@ module csi_cfg_bridge (
     end
   end
 
-  // The acknowledge stays set through a core reset, so a master that missed it sees it again
-  assign cfg_ack = ack_q & core_rst_n;
+  // The acknowledge stays set through a core reset, so a master that missed it sees it again.
+  // ack_q clears only an edge after request_q has seen the request fall, so once a reset has hidden
+  // the acknowledge, it shows again only while the request is still up. Otherwise a master that
+  // dropped its request at the release would see an acknowledge that answers nothing.
+  logic ack_hidden;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_hidden <= 1'b0;
+    end else begin
+      ack_hidden <= ack_q & (ack_hidden | ~core_rst_n);
+    end
+  end
+
+  assign cfg_ack = ack_q & core_rst_n & (request_q | ~ack_hidden);
   assign cfg_rdata = read_data;
 
   assign req = request_level;

@@ -272,15 +272,22 @@ module csi_regs
     end
   end
 
-  // Status and counters; a new event wins over a clear in the same cycle
+  // Status and counters
+  // The event inputs are registered at the edge of their event, so the state after that edge is
+  // the registers plus the pending event. Reads and clears start from that sum, and an event still
+  // wins over a clear that executes at its own edge.
   logic [2:0]  status;
+  logic [2:0]  status_now;
   logic [2:0]  status_clear;
-  logic [2:0]  status_set;
   logic [15:0] sent_count;
+  logic [15:0] sent_now;
   logic [15:0] dropped_count;
+  logic [15:0] dropped_now;
 
+  assign status_now = status | {unconfigured, frame_error, 1'b0};
+  assign sent_now = sent_count + 16'(sent);
+  assign dropped_now = dropped_count + 16'(dropped);
   assign status_clear = write && command_addr == ADDR_STATUS ? command_wdata[2:0] : 3'b000;
-  assign status_set = {unconfigured, frame_error, commit & ~accepted};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,9 +295,9 @@ module csi_regs
       sent_count <= '0;
       dropped_count <= '0;
     end else begin
-      status <= status & ~status_clear | status_set;
-      sent_count <= sent_count + 16'(sent);
-      dropped_count <= dropped_count + 16'(dropped);
+      status <= status_now & ~status_clear | {2'b00, commit & ~accepted};
+      sent_count <= sent_now;
+      dropped_count <= dropped_now;
     end
   end
 
@@ -323,8 +330,8 @@ module csi_regs
     end else begin
       case (command_addr)
         ADDR_ID:            read_value = ID_VALUE;
-        ADDR_STATUS:        read_value = {22'd0, busy, configured, 5'd0, status};
-        ADDR_COUNT:         read_value = {dropped_count, sent_count};
+        ADDR_STATUS:        read_value = {22'd0, busy, configured, 5'd0, status_now};
+        ADDR_COUNT:         read_value = {dropped_now, sent_now};
         ADDR_SHAPE:         read_value = shadow_shape;
         ADDR_SELECT:        read_value = shadow_select;
         ADDR_ACTIVE_SHAPE:  read_value = active_shape;

@@ -106,6 +106,9 @@ module bridge_tb;
     .unconfigured   (1'b0),
     .dropped        (1'b0),
     .sent           (1'b0),
+    .capture_busy   (1'b0),
+    .array_idle     (1'b1),
+    .send_valid     (1'b0),
     .active_config  (active_config),
     .active_weights (active_weights),
     .configured     (configured)
@@ -152,6 +155,31 @@ module bridge_tb;
   always @(posedge u_bridge.ack_q) begin
     deliveries++;
     delivery_time = $realtime;
+  end
+
+  // The port as a master on clk_cfg samples it at each edge
+  logic        ack_seen = 1'b0;
+  logic [31:0] rdata_seen;
+
+  always @(posedge clk_cfg) begin
+    ack_seen <= cfg_ack;
+    rdata_seen <= cfg_rdata;
+  end
+
+  // From a dropped request to the next request's acknowledge, cfg_ack stays low
+  logic  watch_ack = 1'b0;
+  int    executions_at_raise = 0;
+  logic  next_raised = 1'b0;
+  string watched;
+
+  always @(posedge clk_cfg) begin
+    if (watch_ack && cfg_ack) begin
+      if (!cfg_req) begin
+        fail($sformatf("%s: cfg_ack high while cfg_req is low after the drop", watched));
+      end else if (next_raised && executions == executions_at_raise) begin
+        fail($sformatf("%s: cfg_ack high before the next request executed", watched));
+      end
+    end
   end
 
   // Master on clk_cfg; a register-port reset drops the request at once
@@ -312,6 +340,140 @@ module bridge_tb;
     end
   endtask
 
+  // Core reset released between clk_cfg edges C-1 and C0 while a read's acknowledge is up
+  typedef enum int {DROP_AT_C0, DROP_AT_C0_WAIT, DROP_AT_C_1, HOLD} release_master_t;
+
+  int release_trials = 0;
+
+  task automatic cfg_edge();
+    @(posedge clk_cfg);
+    #0.2;
+  endtask
+
+  task automatic release_trial(input release_master_t master, input realtime phase, input realtime length);
+    logic [7:0]  addr;
+    logic [31:0] expected;
+    logic [31:0] value;
+    realtime     release_time;
+    string       what;
+    int          edges;
+
+    what = $sformatf("%s, release %0.4f ns after C-1, reset %0.1f ns", master.name(), phase, length);
+    watched = what;
+
+    // HOLD reads SHAPE, so that a read repeated on the reset state would show
+    if (master == HOLD) begin
+      addr = 8'h04;
+      expected = 32'h0002_0600 | 32'(release_trials % 64);
+      write_reg(addr, expected);
+    end else begin
+      addr = 8'h03;
+      expected = 32'h0;
+    end
+    settle();
+
+    cfg_edge();
+    cfg_we = 1'b0;
+    cfg_addr = addr;
+    cfg_req = 1'b1;
+    edges = 0;
+    do begin
+      cfg_edge();
+      edges++;
+    end while (!ack_seen && edges < 40);
+    if (!ack_seen || rdata_seen !== expected) begin
+      fail($sformatf("%s: read 0x%02h before the reset gives %h, expected %h", what, addr,
+                     rdata_seen, expected));
+    end
+
+    // C-1 is the sixth edge from here
+    release_time = $realtime - 0.2 + 24.0 + phase;
+    fork
+      begin
+        #(release_time - length - $realtime);
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    repeat (6) cfg_edge();
+    if (master == DROP_AT_C_1) begin
+      cfg_req = 1'b0;
+      watch_ack = 1'b1;
+    end
+    cfg_edge();
+    if (!rst_core_n || release_time < $realtime - 4.2) begin
+      fail($sformatf("%s: rst_core_n did not rise between C-1 and C0", what));
+    end
+    if (master == DROP_AT_C0 || master == DROP_AT_C0_WAIT) begin
+      cfg_req = 1'b0;
+      watch_ack = 1'b1;
+    end
+
+    if (master == HOLD) begin
+      // The acknowledge shows again once the core is out of reset, with the data read before it
+      edges = 0;
+      do begin
+        cfg_edge();
+        edges++;
+      end while (!ack_seen && edges < 4);
+      if (!ack_seen) begin
+        fail($sformatf("%s: cfg_ack did not rise again after the core reset", what));
+      end else if (rdata_seen !== expected) begin
+        fail($sformatf("%s: read data after the reset %h, expected %h", what, rdata_seen, expected));
+      end
+      if (executions_after_reset != 0) begin
+        fail($sformatf("%s: delivered read executed again after the reset", what));
+      end
+    end else begin
+      // The next request starts at the first edge that samples cfg_ack low
+      if (master == DROP_AT_C0_WAIT) begin
+        repeat (2) cfg_edge();
+      end
+      edges = 0;
+      do begin
+        cfg_edge();
+        edges++;
+      end while (ack_seen && edges < 40);
+      cfg_we = 1'b0;
+      cfg_addr = 8'h00;
+      executions_at_raise = executions;
+      next_raised = 1'b1;
+      cfg_req = 1'b1;
+      edges = 0;
+      do begin
+        cfg_edge();
+        edges++;
+      end while (!ack_seen && edges < 60);
+      watch_ack = 1'b0;
+      next_raised = 1'b0;
+      value = ack_seen ? rdata_seen : 'x;
+      if (value !== 32'h4353_4901) begin
+        fail($sformatf("%s: ID read after the drop gives %h", what, value));
+      end
+    end
+
+    cfg_req = 1'b0;
+    edges = 0;
+    while (ack_seen && edges < 40) begin
+      cfg_edge();
+      edges++;
+    end
+    if (ack_seen) begin
+      fail($sformatf("%s: cfg_ack stuck high", what));
+    end
+    release_trials++;
+  endtask
+
+  // Release phases across a whole clk_cfg period, at 16 ns and a little longer
+  task automatic release_sweep();
+    for (int step = 0; step < 32; step++) begin
+      for (int master = DROP_AT_C0; master <= HOLD; master++) begin
+        release_trial(release_master_t'(master), 0.0625 + 0.125 * step, step % 2 == 0 ? 16.0 : 16.9);
+      end
+    end
+  endtask
+
   // Register-port reset at each point of a write: only the addressed register may change
   task automatic cfg_reset_sweep(input realtime length);
     logic [31:0] value;
@@ -397,11 +559,13 @@ module bridge_tb;
     basic();
     core_reset_sweep(16.0);
     core_reset_sweep(40.0);
+    release_sweep();
     basic_after_core_reset();
     cfg_reset_sweep(16.0);
     both_resets(16.0);
     basic();
     $display("core resets: %0d after delivery, %0d before it", kept_once, repeated);
+    $display("core resets released around a dropped or held request: %0d", release_trials);
     if (errors == 0) begin
       $display("BENCH PASS bridge");
     end else begin

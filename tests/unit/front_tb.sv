@@ -47,6 +47,7 @@ module front_tb;
   logic           frame_error;
   logic           unconfigured;
   logic           dropped;
+  logic           capture_busy;
 
   logic           wr_en;
   logic           wr_half;
@@ -83,6 +84,9 @@ module front_tb;
     .unconfigured   (unconfigured),
     .dropped        (dropped),
     .sent           (sent),
+    .capture_busy   (capture_busy),
+    .array_idle     (job_ready),
+    .send_valid     (1'b0),
     .active_config  (active_config),
     .active_weights (active_weights),
     .configured     (configured)
@@ -114,7 +118,8 @@ module front_tb;
     .job_half       (job_half),
     .frame_error    (frame_error),
     .unconfigured   (unconfigured),
-    .dropped        (dropped)
+    .dropped        (dropped),
+    .busy           (capture_busy)
   );
 
   csi_port_sel u_port_sel (

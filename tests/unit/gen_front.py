@@ -102,7 +102,12 @@ class Case:
     def aligned_write(self, addr, data, delta, beat, last):
         """A write executed delta edges after the edge that accepts the next beat."""
         first = not self.block.capturing
-        commit_first = delta < 0 if first and not last else delta <= 1
+        # At the beat's own edge a commit follows a first beat, so that report takes the old set,
+        # and a status clear precedes the beat's events, so an error of that edge stays set
+        if delta == 0:
+            commit_first = addr != model.ADDR_COMMIT or not first
+        else:
+            commit_first = delta < 0
         if commit_first:
             self.block.write(addr, data)
         report = self.block.beat(beat, last)
@@ -113,15 +118,16 @@ class Case:
         self.record(OP_ALIGNED_WRITE, addr | (delta & 0xFF) << 16, data & FULL)
         self.record(OP_BEAT, int(last) | int(report is not None) << 1, beat)
 
-    def aligned_read(self, addr, delta, beat, last):
-        if delta <= 1:
+    def aligned_read(self, addr, delta, beat, last, mask=FULL):
+        """A read executed delta edges after the edge that accepts the next beat."""
+        if delta <= 0:
             value = self.block.read(addr)
         report = self.block.beat(beat, last)
-        if delta > 1:
+        if delta > 0:
             value = self.block.read(addr)
         if report is not None:
             self.jobs.append(report)
-        self.record(OP_ALIGNED_READ, addr | (delta & 0xFF) << 16, FULL << 32 | value)
+        self.record(OP_ALIGNED_READ, addr | (delta & 0xFF) << 16, mask << 32 | value)
         self.record(OP_BEAT, int(last) | int(report is not None) << 1, beat)
 
     def idle(self, cycles):
@@ -423,25 +429,37 @@ def case_commit(seed):
         case.sync()
         case.status()
 
-    # STATUS clear and COUNT read at the edges around a frame error
+    # STATUS clear, STATUS read and COUNT read at the edges around a frame error, and then
+    # around a discarded report after a core reset
     case.configure(small)
-    for delta in (0, 1, 2, 3):
-        beats = random_beats(rng, small)
-        for b in range(len(beats) - 2):
-            case.beat(beats[b], False)
-        case.idle(3)
-        case.aligned_write(model.ADDR_STATUS, 7, delta, beats[-2], True)
-        case.idle(4)
-        case.status()
-        beats = random_beats(rng, small)
-        for b in range(len(beats) - 2):
-            case.beat(beats[b], False)
-        case.idle(3)
-        case.aligned_read(model.ADDR_COUNT, delta, beats[-2], True)
-        case.idle(4)
-        case.status()
+    short_report_requests(case, small)
+    case.sync()
+    case.reset(16)
+    short_report_requests(case, small)
     case.sync()
     return case
+
+
+def short_report_requests(case, cfg):
+    """Requests executed 0 to 3 edges after the est_last of a report one beat short."""
+    rng = case.rng
+    # Capture holds the report until that edge, so a STATUS read before it sees busy
+    no_busy = FULL & ~model.STATUS_BUSY
+    for delta in (0, 1, 2, 3):
+        for request in ("clear", "status", "count"):
+            case.write(model.ADDR_STATUS, 7)
+            beats = random_beats(rng, cfg)
+            for b in range(len(beats) - 2):
+                case.beat(beats[b], False)
+            case.idle(3)
+            if request == "clear":
+                case.aligned_write(model.ADDR_STATUS, 7, delta, beats[-2], True)
+            elif request == "status":
+                case.aligned_read(model.ADDR_STATUS, delta, beats[-2], True, no_busy)
+            else:
+                case.aligned_read(model.ADDR_COUNT, delta, beats[-2], True)
+            case.idle(4)
+            case.status()
 
 
 CASES = {

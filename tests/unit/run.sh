@@ -14,6 +14,7 @@ build() {
 
 build front_tb tests/unit/front.f
 build bridge_tb tests/unit/bridge.f
+build regs_tb tests/unit/bridge.f
 
 status=0
 for case in select full framing commit; do
@@ -26,4 +27,7 @@ for phase in 0.3 1.7 2.9 3.55; do
   echo "$(grep -E "BENCH (PASS|FAIL)" $out/bridge_$phase.log || echo "BENCH FAIL bridge: no verdict") (clk_cfg phase $phase ns)"
   grep -q "BENCH PASS" $out/bridge_$phase.log || status=1
 done
+$out/regs_tb/regs_tb > $out/regs.log 2>&1 || true
+grep -E "BENCH (PASS|FAIL)" $out/regs.log || echo "BENCH FAIL regs: no verdict"
+grep -q "BENCH PASS" $out/regs.log || status=1
 exit $status
