@@ -110,3 +110,4 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route_repair.tcl

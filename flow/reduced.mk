@@ -45,7 +45,7 @@ $(REDUCED)/inputs.txt: reduced-inputs
 .PHONY: reduced-inputs
 reduced-inputs:
 
-$(REDUCED_RESULTS)/6_1_fill.odb: $(REDUCED)/inputs.txt $(BASE_ODB) flow/reduced.tcl flow/config.mk
+$(REDUCED_RESULTS)/6_1_fill.odb: $(REDUCED)/inputs.txt $(BASE_ODB) flow/reduced.tcl flow/config.mk flow/route_rounds.tcl
 	rm -rf $(REDUCED_RESULTS) $(REDUCED)/logs $(REDUCED)/reports
 	mkdir -p $(REDUCED_RESULTS) $(REDUCED)/logs $(REDUCED)/reports
 	$(REDUCED_FLOW) run RUN_SCRIPT=flow/reduced.tcl RUN_LOG_NAME_STEM=6_0_reduced > /dev/null \

@@ -13,58 +13,7 @@ proc microns {dbu} {
     format %.3f [ord::dbu_to_microns $dbu]
 }
 
-# Setup and hold at each corner, in ps, and the design rule misses
-proc report_corners {stage} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        note [format "%-10s %-4s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %8.1f (ps)" $stage $corner \
-            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-    }
-    note [format "%-10s slew %d, capacitance %d, fanout misses %d" $stage \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-}
-
-proc timing_met {} {
-    set met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene min] < 0} {
-            set met 0
-        }
-    }
-    if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-        set met 0
-    }
-    return $met
-}
-
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend ::rerouted [$net getName]
-    }
-}
-
-proc supply_net {net} {
-    expr {[$net getSigType] in {POWER GROUND}}
-}
-
-proc signal_nets_of {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![supply_net $net]} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
+source flow/route_rounds.tcl
 
 # Libraries, base database and constraints
 define_corners {*}$::env(CORNERS)
@@ -336,121 +285,18 @@ foreach pin $north_pins {
     }
 }
 
-# Repair settings
-# Buffering, sizing and threshold swaps only, and no cell moves but new and resized ones. The
-# clock tree stays as it is: its nets and cells are kept from every repair.
-set_opt_config -keep_logic 1
-set clock_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    $net setDoNotTouch 1
-    incr clock_nets
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getInst] setDoNotTouch 1
-        }
-    }
-}
-note "clock nets kept from repair: $clock_nets"
+keep_clock_tree $block
 
-set repair_options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves]
+# Repair and routing rounds, each judged on extracted wires. On the base, this timing read hold
+# 1.3 ps under sign-off's.
 set rounds $::env(CSI_REDUCED_ROUNDS)
-set extracted 0
 define_process_corner -ext_model_index 0 X
-
 for {set round 1} {$round <= $rounds} {incr round} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-
     if {$round == 1} {
-        destroy_wires $cut_nets
-    }
-
-    # Repair, only where timing is missed
-    # The base met hold with the flow's margin, and padding each narrow end to it once more took
-    # 2,402 buffers in a trial. Here only ends that miss are repaired. On the base, this stage's
-    # timing read hold 1.3 ps under sign-off's.
-    set repaired [expr {![timing_met]}]
-    if {$repaired} {
-        repair_design -verbose
-        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_options -verbose
-        repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_options -verbose
-    }
-
-    # Legalize new and resized cells around the others, which stay locked
-    set changed $outside
-    set added 0
-    set resized 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            lappend changed $inst
-            incr added
-        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-            incr resized
-        }
-    }
-    set outside {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$repaired} {
-        note "round $round: repaired, $added cells added, $resized resized"
+        repair_round $block $round $reports/reduced_route_drc_$round.rpt $reports/reduced_congestion_$round.rpt 0 $outside $cut_nets
     } else {
-        note "round $round: timing met before routing, no repair"
+        repair_round $block $round $reports/reduced_route_drc_$round.rpt $reports/reduced_congestion_$round.rpt 0 {} {}
     }
-
-    set touched {}
-    foreach inst $changed {
-        foreach net [signal_nets_of $inst] {
-            if {$net ni $touched} {
-                lappend touched $net
-            }
-        }
-    }
-    destroy_wires $touched
-    global_route -end_incremental -congestion_report_file $reports/reduced_congestion_$round.rpt
-
-    # The router can stop on a pin without access (DRT-1231) of a net that was not touched: take
-    # that net's wires off too and route again.
-    set drc_report $reports/reduced_route_drc_$round.rpt
-    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-        if {![regexp {DRT-1231} $message]} {
-            error $message
-        }
-        note "round $round: $message"
-        set stuck {}
-        foreach name [regexp -all -inline {[^ ]+/[^ ]+} $message] {
-            set iterm [$block findITerm $name]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend stuck [$iterm getNet]
-            }
-        }
-        if {[llength $stuck] == 0} {
-            error "DRT-1231 without a pin to free: $message"
-        }
-        destroy_wires $stuck
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    }
-    if {[file exists $drc_report] && [file size $drc_report] > 0} {
-        error "the router left violations, see $drc_report"
-    }
-
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-    report_corners "round $round"
     if {[timing_met]} break
 }
 if {![timing_met]} {
@@ -469,12 +315,7 @@ foreach inst [$block getInsts] {
 }
 note "fill and decap cells placed again: $fill_placed"
 
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
+release_clock_tree $block
 
 # What changed against the base
 set moved 0
