@@ -423,11 +423,15 @@ Findings
      - A LANES-guarded change in rtl/ would redraw the mutants of the eight
        3.1 configurations and could stop the ECO 2 patch from applying.
      - medium
-     - rtl/ stays at 4025ed2. make applies eco/eco2.patch and csi8/csi8.patch
-       to a copy for csi8.
+     - csi8's first pass kept rtl/ at 4025ed2 and applied eco/eco2.patch and
+       csi8/csi8.patch to a copy. The register-port mend later changed rtl/
+       for every build and took busy into it, so both revisions were laid
+       out again, the 3.1 layouts rebuild from commit 3f01541, and csi8's
+       copy takes csi8/csi8.patch with the bench's busy run.
      - the 3.1 base rebuilt from this tree to the release's final DEF
-       (runs/csi8_first_pass.rst); the 3.1 configurations' mutant draw in
-       the release 4.0 run
+       (runs/csi8_first_pass.rst); the mutant draws of the mended RTL for
+       csi and csi8, with the survivors of the 3.x and first csi8 draws
+       (runs/register_port.rst)
    * - CD-4
      - The east column cannot hold the quantizer, the delay selector and the
        sequencer at 70%: about 2,600 um2 of cells against 2,390.

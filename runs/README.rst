@@ -138,6 +138,21 @@ csi8 trial 7        fd2982f    GDS, whole         +12.3      0          -1.3    
                                (hold, record)
 csi8 first pass     017db75    GDS, whole         +16.4      0          +3.8    all free 0     14,587
 (trial 8)                      sign-off: PASS
+mended RTL, base    600181c    GDS, whole         +166.7 /   0          +1.5    217 GR   0     12,654
+                               sign-off: FAIL at  -0.3
+                               1.2 GHz (setup)
+mended RTL, base,   25a14b0    GDS, whole         +171.6 /   0          +1.5    217 GR   0     12,654
+route repair                   sign-off: PASS at  +4.6
+                               both grades
+mended RTL,         25a14b0    revision, whole    +171.2 /   0          +1.3    --       0     12,654
+reduced                        sign-off: PASS at  +4.2
+                               both grades
+csi8, mended RTL    25a14b0    GDS, whole         +23.1      0          +3.5    --       0     14,710
+                               sign-off: PASS;
+                               lane plan check
+                               FAIL
+csi8, lanes kept    deaba2b    GDS, whole         +25.8      0          +4.9    822 GR   0     14,594
+in the band                    sign-off: PASS
 =================== ========== ================== ========== ========== ======= ======== ===== ===========
 
 Slack is sign-off's own figure from the extracted layout where the stage reached
@@ -169,4 +184,5 @@ The records:
 * ``release_3_1.rst``: release 3.1 of all eight configurations, ECO 2 included
 * ``csi8_floorplan.rst``: csi8's first synthesis, floorplan trials and outline
 * ``csi8_first_pass.rst``: csi8's first full pass, its sign-off run and own checks
+* ``register_port.rst``: the register-port mend, busy in rtl/, the route stage's repair and the layouts of the mended RTL
 * ``signoff.csv``: the sign-off command's record of each level
