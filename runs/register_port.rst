@@ -161,6 +161,9 @@ cell area                          12,563 um2   12,654 um2   12,654 um2   12,654
 spare groups, share                102, 1.20%   107, 1.25%   107, 1.25%   107, 1.25%
 ================================== ============ ============ ============ ================
 
+A clean clone of commit deaba2b (after the CI dry run in it) rebuilt the
+base's final DEF to the same md5, 96a76072db0e, and csi8's to 98c7e783a7fa.
+
 The worst hold, +1.5 ps at FF on rpt_ready into u_report_seq.head_data[34], is
 thinner than 3.1's. The route stage's extraction read the worst hold at +2.1
 ps after its repair, which pads hold only where that extraction misses.
