@@ -539,8 +539,11 @@ they are stable whenever the core can sample them. The request level crosses to
 clk_core through a two-flop synchronizer. The core executes once per rising edge
 of the synchronized level and raises its acknowledge level, with the read data
 already in a register. The level crosses back, the read data is captured in
-clk_cfg as the acknowledge is delivered, and cfg_ack rises. When cfg_req falls,
-the core sees the level fall and lowers its acknowledge, and cfg_ack falls.
+clk_cfg as the acknowledge is delivered, and cfg_ack rises. The level presented
+to the core falls once the acknowledge is delivered (below), and the core lowers
+its acknowledge. cfg_ack falls once cfg_req has fallen and the lowered
+acknowledge has crossed back, so while clk_core is stopped with the core's
+acknowledge up, cfg_ack stays high and the next request cannot start.
 
 A clk_cfg flag is set when an acknowledge is delivered and cleared when cfg_req
 falls. While it is set the request is not presented to the core, so a core

@@ -67,6 +67,42 @@ and a COUNT read at E-1, E, E+1 and E+2 of a drop, a discard and a last word.
 The front bench's commit vectors had expected a read one edge after a frame
 error to miss it, which was the fault itself, and now expect the event.
 
+A clk_core stop in a read
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One change to ack_hidden passed every test above: setting it from any
+acknowledge rather than only from one that a core reset hid
+(``ack_hidden <= ack_q | (ack_hidden | ~core_rst_n)`` in csi_cfg_bridge).
+ack_hidden then stays set after the first transfer, and cfg_ack falls as soon
+as request_q sees cfg_req low, without waiting for the core's acknowledge to
+fall. With both clocks running that acknowledge has already crossed back low
+by then, so cfg_ack only falls one clk_cfg edge earlier than on rtl/, which the
+handshake allows. It fails where the core's acknowledge stays up, which is
+while clk_core is stopped: the next request finds ack_q still set and is
+acknowledged at once with the previous read's data.
+
+The bridge bench now also stops clk_core, as the chip's clock gate would
+after software's last poll of busy, at each of the first 32 clk_core edges
+after the clk_cfg edge that registers a SHAPE read, for 60.0 ns and for
+23.7 ns. The master lowers cfg_req just after the edge that samples cfg_ack
+high and raises an ID read just after the first edge that samples it low, and
+the bench checks the SHAPE data, that the ID read is not acknowledged while
+clk_core is stopped, and the ID data. It runs at the same four clk_cfg phases
+(``make unit``):
+
+=============================== =========================== ==================
+bridge bench, four clk_cfg      mutant above                rtl/
+phases
+=============================== =========================== ==================
+verdict                         BENCH FAIL, 39 errors each  BENCH PASS each
+stop points that fail           clk_core edges 4 to 14      none
+=============================== =========================== ==================
+
+On the RTL before the mend the new trials pass and the bench still fails with
+the 96 errors of the table above. The mutant was applied to a copy of
+csi_cfg_bridge.sv outside rtl/, with the bench built from tests/unit/bridge.f
+with that copy in its place.
+
 busy in rtl/
 ------------
 

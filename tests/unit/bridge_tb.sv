@@ -12,14 +12,19 @@ module bridge_tb;
   realtime cfg_phase = 0.3;
   int      seed = 1;
 
-  logic clk_core = 1'b0;
+  logic clk_core_free = 1'b0;
+  logic core_run = 1'b1;
+  logic clk_core;
   logic clk_cfg = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
 
   initial begin
-    forever #(core_half) clk_core = ~clk_core;
+    forever #(core_half) clk_core_free = ~clk_core_free;
   end
+
+  // clk_core stops and starts only while it is low, as a clock gate in the chip would stop it
+  assign clk_core = clk_core_free & core_run;
 
   initial begin
     #(cfg_phase);
@@ -474,6 +479,93 @@ module bridge_tb;
     end
   endtask
 
+  // clk_core stopped at each clk_core edge of a read, as when the chip stops it just after
+  // software's last poll: the read completes with its data once clk_core runs, cfg_ack falls only
+  // after the core has lowered its acknowledge, and a read raised as soon as cfg_ack reads low is
+  // acknowledged only after clk_core runs again, with its own data
+  int stop_trials = 0;
+
+  task automatic clock_stop_trial(input int stop_edge, input realtime stop_length);
+    logic [31:0] expected;
+    int          edges;
+    string       what;
+
+    what = $sformatf("clk_core stopped %0d clk_core edges into a read for %0.1f ns", stop_edge,
+                     stop_length);
+    expected = 32'h0003_0500 | 32'(stop_trials % 64);
+    write_reg(8'h04, expected);
+    settle();
+
+    cfg_edge();
+    cfg_we = 1'b0;
+    cfg_addr = 8'h04;
+    cfg_req = 1'b1;
+    fork
+      begin
+        // Counted from the clk_cfg edge that registers cfg_req
+        @(posedge clk_cfg);
+        repeat (stop_edge) @(posedge clk_core_free);
+        @(negedge clk_core_free);
+        core_run = 1'b0;
+        #(stop_length);
+        @(negedge clk_core_free);
+        core_run = 1'b1;
+      end
+      begin
+        edges = 0;
+        do begin
+          cfg_edge();
+          edges++;
+        end while (!ack_seen && edges < 80);
+        if (!ack_seen || rdata_seen !== expected) begin
+          fail($sformatf("%s: read 0x04 gives %h, expected %h", what, rdata_seen, expected));
+        end
+        cfg_req = 1'b0;
+        edges = 0;
+        do begin
+          cfg_edge();
+          edges++;
+        end while (ack_seen && edges < 80);
+        if (ack_seen) begin
+          fail($sformatf("%s: cfg_ack stuck high after the drop", what));
+        end
+        // The next read starts at the first edge that samples cfg_ack low
+        cfg_addr = 8'h00;
+        cfg_req = 1'b1;
+        edges = 0;
+        do begin
+          cfg_edge();
+          edges++;
+          if (ack_seen && !core_run) begin
+            fail($sformatf("%s: ID read acknowledged while clk_core is stopped", what));
+          end
+        end while (!ack_seen && edges < 80);
+        if (!ack_seen || rdata_seen !== 32'h4353_4901) begin
+          fail($sformatf("%s: ID read after the drop gives %h, acknowledge %b", what, rdata_seen,
+                         ack_seen));
+        end
+        cfg_req = 1'b0;
+        edges = 0;
+        do begin
+          cfg_edge();
+          edges++;
+        end while (ack_seen && edges < 80);
+        if (ack_seen) begin
+          fail($sformatf("%s: cfg_ack stuck high after the ID read", what));
+        end
+      end
+    join
+    stop_trials++;
+  endtask
+
+  // Stop points over the whole read, each with a stop longer than the handshake and a shorter one
+  task automatic clock_stop_sweep();
+    for (int stop_edge = 0; stop_edge < 32; stop_edge++) begin
+      clock_stop_trial(stop_edge, 60.0);
+      clock_stop_trial(stop_edge, 23.7);
+    end
+  endtask
+
   // Register-port reset at each point of a write: only the addressed register may change
   task automatic cfg_reset_sweep(input realtime length);
     logic [31:0] value;
@@ -560,12 +652,14 @@ module bridge_tb;
     core_reset_sweep(16.0);
     core_reset_sweep(40.0);
     release_sweep();
+    clock_stop_sweep();
     basic_after_core_reset();
     cfg_reset_sweep(16.0);
     both_resets(16.0);
     basic();
     $display("core resets: %0d after delivery, %0d before it", kept_once, repeated);
     $display("core resets released around a dropped or held request: %0d", release_trials);
+    $display("clk_core stops in a read: %0d", stop_trials);
     if (errors == 0) begin
       $display("BENCH PASS bridge");
     end else begin
